@@ -25,8 +25,70 @@ proc load_clocked_stage {level stage corners sdc} {
   read_db [stage_file $level $stage]
   set ::clock_tree_built 1
   read_repair_constraints $sdc
-  set_platform_rc
+  set_repair_rc
   set_wire_rc -clock -layer M5
+}
+
+# The signal nets named in a detailed router's marker report. A report that cannot be read, or a
+# marker whose nets cannot all be found, stops the stage.
+proc routed_marker_nets {report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set markers [regexp -all -line {^\s*violation type:} $text]
+  set nets {}
+  set found 0
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    incr found
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[string match net:* $source]} {
+        # The router escapes the brackets of names that the database may hold escaped or not.
+        set name [string range $source 4 end]
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} {
+          set net [[block] findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+          error "routed_marker_nets: net $name of $report not in the design"
+        }
+        if {[$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  if {$found != $markers} {
+    error "routed_marker_nets: $markers markers but $found source lines in $report"
+  }
+  return $nets
+}
+
+# WIRE PARASITICS AFTER THE TREE
+# The platform's layer values were fitted on smaller designs. On the symbol partition's second build,
+# the kit's RCX rules gave 14 to 18% more wire capacitance than the global-route estimate on its 11,128
+# nets above 1 fF, with resistance within 8%, and setup at the register-file write pins fell by up to
+# 109 ps between the two (load_write_address and write_rotation fanout). Repair after the tree sees the
+# signal layers' capacitance raised by the measured factor; the resistance stays the platform's.
+set extraction_cap_scale 1.17
+proc set_repair_rc {} {
+  global platform_dir extraction_cap_scale
+  source $platform_dir/setRC.tcl
+  set stream [open $platform_dir/setRC.tcl]
+  set lines [split [read $stream] \n]
+  close $stream
+  set scaled 0
+  foreach line $lines {
+    if {[regexp {^set_layer_rc -layer (M[2-9]) -resistance (\S+) -capacitance (\S+)\s*$} $line -> layer r c]} {
+      set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $extraction_cap_scale}]
+      incr scaled
+    } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)\s*$} $line -> r c]} {
+      set_wire_rc -signal -resistance $r -capacitance [expr {$c * $extraction_cap_scale}]
+      incr scaled
+    }
+  }
+  if {$scaled != 7} {
+    error "set_repair_rc: scaled $scaled of the platform's 6 signal layers and 1 signal wire"
+  }
 }
 
 # The timing view leaves the scan enable free, so that repair sees the chains' hold checks, which the
@@ -41,6 +103,16 @@ proc set_repair_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICGx*DC*}
   # The hold delay cells carry the xp67 size, which the line above bars.
   unset_dont_use {HB*xp67_ASAP7*}
+}
+
+# Delay cells serve hold repair only. Left free, repair_design buffered wires of up to 40 um with
+# HB1xp67 in the symbol partition's ECO stage (28 cells, slews up to 569 ps at SS), and setup there fell
+# from -47.1 to -69.7 ps. Hold repair takes only the smallest (see the clock stage).
+proc bar_delay_cells {} {
+  set_dont_use {HB*xp67_ASAP7*}
+}
+proc allow_hold_cells {} {
+  unset_dont_use {HB1xp67_ASAP7*}
 }
 
 # MACRO CLOCK PINS

@@ -8,7 +8,7 @@ read_platform
 read_corners {slow fast}
 read_db [stage_file $level place]
 read_repair_constraints $view_sdc
-set_platform_rc
+set_repair_rc
 # The platform's clock wire is 51 ohm/um; the tree runs on M5 at 19.
 set_wire_rc -clock -layer M5
 set_repair_cells
@@ -21,6 +21,7 @@ set hold_margin 15
 # SCAN ENABLE AND SLEW
 # Placement repaired with the enable held low, which left its net unbuffered.
 estimate_parasitics -placement
+bar_delay_cells
 repair_design
 
 # CLOCK TREE
@@ -70,6 +71,7 @@ detailed_placement
 # partitions, hold cells on port inputs took up to 62 ps of setup slack that the estimate did not show.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+allow_hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose

@@ -32,7 +32,15 @@ close $stream
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 set violators [regexp -all -line {VIOLATED} [exec cat [report_file $level route.electrical.rpt]]]
-if {$setup_slack >= 5.0 && $hold_slack >= 6.0 && $violators == 0} {
+
+# Nets that the detailed router left with a marker are routed again from their global routes. On both
+# builds of the symbol partition one Lef58EolKeepOut marker between two read-data nets outlived all 64
+# iterations of the router and the ECO stage's routing of other nets.
+set marker_nets [routed_marker_nets [report_file $level route_drc.rpt]]
+set stream [open $file a]
+puts $stream "nets with router markers: [llength $marker_nets]"
+close $stream
+if {$setup_slack >= 5.0 && $hold_slack >= 6.0 && $violators == 0 && [llength $marker_nets] == 0} {
   set stream [open $file a]
   puts $stream "repair: none needed"
   close $stream
@@ -47,8 +55,10 @@ foreach inst [[block] getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+bar_delay_cells
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 15 -repair_tns 100
+allow_hold_cells
 repair_timing -hold -hold_margin 10 -setup_margin 15
 
 # Only new and resized cells move in legalization.
@@ -78,6 +88,9 @@ foreach inst [[block] getInsts] {
       }
     }
   }
+}
+foreach net $marker_nets {
+  dict set changed [$net getName] $net
 }
 foreach net [dict values $changed] {
   set wire [$net getWire]
