@@ -33,7 +33,7 @@ BLOCK_STAGE ?= finish
 
 TOOL_VERSIONS := $(shell yosys -V; sta -version; openroad -version 2>/dev/null)
 
-.PHONY: all views synth lint cases bench four_state early targets flat_timing scan_shift scan_netlists signoff ci clean FORCE \
+.PHONY: all views synth lint cases bench four_state early targets flat_timing scan_shift scan_netlists signoff ci ci_flow clean FORCE \
 	$(foreach level,$(LEVELS),$(level)-synth $(level)-early $(level)-targets $(level)-signoff $(level)-picture \
 	$(foreach stage,$(STAGES),$(level)-$(stage) $(level)-$(stage)-timing))
 all: $(foreach level,$(LEVELS),$(level)-finish)
@@ -240,7 +240,10 @@ flat_timing: $(VIEWS)
 	python3 flow/flat_timing.py --threads 1 --sessions 4 $(if $(filter 1,$(FLAT_DEVELOPMENT)),--development) \
 		$(foreach level,$(LEVELS),--$(level) $(FLAT_OUT_$(level)))
 
-ci: lint bench four_state
+# The bench and the placement run side by side (make -j3 ci).
+ci: lint bench four_state ci_flow
+
+ci_flow:
 	$(MAKE) check_partition-place
 	$(MAKE) early EARLY_FROM_check_partition=build/check_partition/place.odb
 	LEVEL=check_partition openroad -no_init -no_splash -exit -threads $(NUM_THREADS) flow/check_floorplan.tcl

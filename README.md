@@ -85,12 +85,12 @@ SRAM timing and power rest on typical-only views and are estimates.
 
 The test command, which CI runs, is
 
-    make ci
+    make -j3 ci
 
 It lints the RTL, runs the testbench, its coverage and its mutants through
-`signoff`, runs the four-state reset simulation, takes `check_partition`
-through synthesis and placement, runs `signoff run --early` on every level,
-checks the placed design against the floorplan and scan targets and the
+`signoff` and the four-state reset simulation. Beside these it takes
+`check_partition` through synthesis and placement, runs `signoff run --early`
+on every level, checks the placed design against the floorplan and scan targets and the
 check-node floorplan against its utilization and outline. It took 32.3
 minutes on 8 threads in a clean clone of 2d239c7, on a machine that was
 running the symbol partition's sign-off beside it. Other targets:
