@@ -129,6 +129,64 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call level_stage,$(level),$(stage)))))
 
+# LATE CHANGE
+# The pair offset goes in as an ECO on the frozen check partition. Its RTL, model, bench and
+# specification changes are patches in eco/, applied to a copy of the sources, so that the frozen
+# files stay as they are and every target above still rebuilds the frozen design.
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch eco/doc.patch
+ECO_SOURCES := rtl tb model tests doc designs flow constraints
+ECO_TREE := build/eco/tree
+ECO_FROZEN_DIR ?= build/check_partition
+ECO_OUT := build/check_partition_eco
+
+.PHONY: eco-tree check_partition_eco-synth check_partition_eco check_partition_eco-signoff pair_stage_slack
+
+eco-tree: $(ECO_TREE)/designs/check_partition.json
+
+build/stamps/eco-tree: FORCE $(ECO_PATCHES) $(shell git ls-files $(ECO_SOURCES))
+	$(call stamp,eco-tree)
+
+# The test cases are written again in the copy, since the patched model gives the offset case and
+# new expected results for the config case.
+$(ECO_TREE)/designs/check_partition.json: build/stamps/eco-tree
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)/build
+	cp -r $(ECO_SOURCES) $(ECO_TREE)/
+	ln -s $(CURDIR)/build/views $(ECO_TREE)/build/views
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_TREE) < $$patch; done
+	cd $(ECO_TREE) && python3 -m model.gen_cases && python3 -m model.gen_cases --check
+	python3 flow/eco_design.py $(ECO_TREE) build/eco/check_partition.json
+
+check_partition_eco-synth: $(ECO_OUT)/synth.v
+
+$(ECO_OUT)/synth.v: $(ECO_TREE)/designs/check_partition.json $(VIEWS) $(SYNTH_LIBS)
+	@mkdir -p $(ECO_OUT)/logs
+	cd $(ECO_TREE) && LEVEL=check_partition BLOCKS= SYNTH_VT='$(SYNTH_VT)' NUM_THREADS=$(NUM_THREADS) \
+		yosys -q -l $(CURDIR)/$(ECO_OUT)/logs/synth.log -c flow/synth.tcl > /dev/null
+	cp $(ECO_TREE)/build/check_partition/synth.v $@
+	@grep -m1 'cells$$' $(ECO_TREE)/build/check_partition/synth_stat.txt
+
+# ECO stage on the frozen database
+check_partition_eco: $(ECO_OUT)/finish.odb
+
+$(ECO_OUT)/finish.odb: $(ECO_FROZEN_DIR)/finish.odb $(ECO_FROZEN_DIR)/synth.v $(ECO_OUT)/synth.v \
+		flow/eco_patch.py flow/check_partition/late_eco.tcl flow/lib.tcl flow/route_lib.tcl \
+		constraints/check_partition.func.sdc constraints/check_partition.view.sdc $(VIEWS)
+	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
+	python3 flow/eco_patch.py --frozen $(ECO_FROZEN_DIR)/synth.v --changed $(ECO_OUT)/synth.v \
+		--out $(ECO_OUT)/patch.json
+	FROZEN_DIR=$(ECO_FROZEN_DIR) ECO_DIR=$(ECO_OUT) NUM_THREADS=$(NUM_THREADS) \
+		openroad -no_init -no_splash -exit -threads $(NUM_THREADS) -log $(ECO_OUT)/logs/late_eco.log \
+		flow/check_partition/late_eco.tcl
+
+check_partition_eco-signoff: $(ECO_OUT)/finish.odb
+	signoff run signoff/check_partition_eco.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/check_partition_eco
+
+# Slack of the stage after the pair minimum in the frozen database, at SS on extracted wires
+pair_stage_slack: $(ECO_FROZEN_DIR)/finish.odb
+	FROZEN_DIR=$(ECO_FROZEN_DIR) openroad -no_init -no_splash -exit -threads $(NUM_THREADS) \
+		-log build/eco/pair_stage_slack.log flow/check_partition/pair_stage_slack.tcl
+
 # CHECKS
 cases:
 	python3 -m model.gen_cases

@@ -1,0 +1,466 @@
+source flow/lib.tcl
+source flow/route_lib.tcl
+source flow/check_partition/setup.tcl
+package require json
+
+# The timing views come from sessions of one corner each, which this script starts at the end. They
+# run in a scratch root whose build/check_partition is the ECO's folder, so that the flow's own view
+# writer reads the ECO database and writes its views there under the partition's name.
+set view_sdc constraints/$level.view.sdc
+if {[info exists ::env(VIEW_CORNER)]} {
+  write_partition_view $level $::env(VIEW_CORNER) $view_sdc
+  return
+}
+
+set frozen_dir $::env(FROZEN_DIR)
+set eco_dir $::env(ECO_DIR)
+set file $eco_dir/reports/late_eco.rpt
+file mkdir $eco_dir/reports
+set stream [open $file w]
+close $stream
+
+proc note {text} {
+  global file
+  set stream [open $file a]
+  puts $stream $text
+  close $stream
+  puts $text
+}
+
+# Detailed routing waits for 20 GB of free memory, since other routes share the machine.
+proc wait_for_memory {} {
+  while {1} {
+    regexp -line {^Mem:\s+\S+\s+\S+\s+\S+\s+\S+\s+\S+\s+(\S+)} [exec free -g] -> available
+    if {$available >= 20} {
+      return
+    }
+    puts "waiting for memory: $available GB available"
+    after 60000
+  }
+}
+
+# Finds a database object by a netlist name, whose brackets the database holds escaped.
+proc find_instance {name} {
+  set inst [[block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "late_eco: instance $name not in the frozen database"
+  }
+  return $inst
+}
+
+proc find_iterm {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "late_eco: [$inst getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+# SCRATCH ROOT
+set root $eco_dir/root
+file delete -force $root
+file mkdir $root/build
+foreach folder {flow constraints} {
+  file link -symbolic $root/$folder [file normalize $folder]
+}
+file link -symbolic $root/build/views [file normalize build/views]
+file link -symbolic $root/build/$level ../..
+
+# FROZEN DATABASE
+file copy -force $frozen_dir/finish.odb $eco_dir/frozen.odb
+read_platform
+read_corners {slow fast}
+read_db $eco_dir/frozen.odb
+set ::clock_tree_built 1
+read_repair_constraints $view_sdc
+set_repair_rc
+set_wire_rc -clock -layer M5
+
+set frozen_cells {}
+foreach inst [[block] getInsts] {
+  if {![string match FILLER* [[$inst getMaster] getName]]} {
+    dict set frozen_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+}
+set die [[block] getDieArea]
+set die_before [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+note "frozen database $frozen_dir/finish.odb: [dict size $frozen_cells] cells without fill"
+
+remove_fillers
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -start_incremental
+
+# PATCH
+# Built from the patch of flow/eco_patch.py: new gates and nets from the changed netlist, and
+# registers, clock gates and ports of the frozen database at their edge.
+set stream [open $eco_dir/patch.json]
+set patch [json::json2dict [read $stream]]
+close $stream
+
+set eco_nets {}
+set reached {}
+proc patch_net {reference} {
+  global eco_nets reached
+  if {[dict exists $reference net]} {
+    set name [dict get $reference net]
+    if {![dict exists $eco_nets $name]} {
+      dict set eco_nets $name [odb::dbNet_create [block] $name]
+    }
+    return [dict get $eco_nets $name]
+  }
+  if {[dict exists $reference port]} {
+    set port [dict get $reference port]
+    set bterm [[block] findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "late_eco: port $port not in the frozen database"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create [block] $port]
+      $bterm connect $net
+    }
+    dict set reached [$net getName] $net
+    return $net
+  }
+  if {[dict exists $reference clock_of]} {
+    set iterm [find_iterm [find_instance [dict get $reference clock_of]] [dict get $reference pin]]
+  } else {
+    set iterm [find_iterm [find_instance [dict get $reference instance]] [dict get $reference pin]]
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] eco_net_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]]
+    $iterm connect $net
+  }
+  dict set reached [$net getName] $net
+  return $net
+}
+
+# Registers: the added ones are created, the changed ones lose their old input nets.
+set added {}
+set old_nets {}
+set changed_registers 0
+foreach register [dict get $patch registers] {
+  set name [dict get $register name]
+  if {[dict get $register added]} {
+    set master [[ord::get_db] findMaster [dict get $register master]]
+    set inst [odb::dbInst_create [block] $master $name]
+    lappend added $inst
+  } else {
+    set inst [find_instance $name]
+    incr changed_registers
+  }
+  dict for {pin reference} [dict get $register pins] {
+    set iterm [find_iterm $inst $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      $iterm disconnect
+      lappend old_nets $old
+    }
+    $iterm connect [patch_net $reference]
+  }
+}
+
+foreach cell [dict get $patch cells] {
+  set master [[ord::get_db] findMaster [dict get $cell master]]
+  if {$master eq "NULL"} {
+    error "late_eco: no master [dict get $cell master]"
+  }
+  set inst [odb::dbInst_create [block] $master [dict get $cell name]]
+  lappend added $inst
+  dict for {pin reference} [dict get $cell pins] {
+    [find_iterm $inst $pin] connect [patch_net $reference]
+  }
+}
+note "patch: [llength $added] cells added ([expr {[llength $added] - [llength [dict get $patch cells]]}] registers),\
+ $changed_registers registers with new inputs, [dict size $eco_nets] nets added"
+
+# SWEEP
+# Gates left without a load, back from the changed registers' old input nets, are removed. Nets that
+# lost a load keep a wire to the removed pin, so they are routed again too.
+# The work list holds names, since a net can be reached twice and may be gone by then.
+# Empty nets go only after incremental routing, which keeps a list of the nets that it must route.
+set removed 0
+set touched {}
+set empty {}
+set work {}
+foreach net $old_nets {
+  lappend work [$net getName]
+}
+while {[llength $work] > 0} {
+  set name [lindex $work end]
+  set work [lrange $work 0 end-1]
+  set net [[block] findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } elseif {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  if {$loads > 0} {
+    dict set touched $name 1
+    continue
+  }
+  set kept 0
+  foreach iterm $drivers {
+    set inst [$iterm getInst]
+    if {[is_register $inst] || [[$inst getMaster] isBlock]} {
+      set kept 1
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend work [[$input getNet] getName]
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  if {!$kept && [llength [$net getITerms]] == 0} {
+    dict unset touched $name
+    lappend empty $name
+  } else {
+    dict set touched $name 1
+  }
+}
+note "sweep: $removed cells removed"
+
+# PLACEMENT OF THE NEW CELLS
+# Each new cell starts at the mean of its neighbours, with the frozen cells fixed, after a few rounds
+# of averaging. Legalization then moves only the new cells.
+set neighbours_of {}
+foreach inst $added {
+  set neighbours {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend neighbours [$other getInst]
+      }
+    }
+  }
+  dict set neighbours_of $inst $neighbours
+}
+set core [[block] getCoreArea]
+set center [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+set new {}
+foreach inst $added {
+  dict set new $inst $center
+}
+for {set round 0} {$round < 20} {incr round} {
+  foreach inst $added {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach other [dict get $neighbours_of $inst] {
+      if {[dict exists $new $other]} {
+        lassign [dict get $new $other] ox oy
+      } else {
+        lassign [$other getLocation] ox oy
+      }
+      set x [expr {$x + $ox}]
+      set y [expr {$y + $oy}]
+      incr count
+    }
+    if {$count > 0} {
+      dict set new $inst [list [expr {$x / $count}] [expr {$y / $count}]]
+    }
+  }
+}
+foreach inst $added {
+  lassign [dict get $new $inst] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+set locked {}
+foreach inst [[block] getInsts] {
+  if {[dict exists $frozen_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set displacement 0.0
+foreach inst $added {
+  lassign [dict get $new $inst] x y
+  lassign [$inst getLocation] lx ly
+  set displacement [expr {max($displacement, abs($lx - $x) + abs($ly - $y))}]
+}
+note "placement: largest move in legalization [format %.1f [microns $displacement]] um"
+
+# WIRES OF CHANGED NETS
+set rerouted {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+dict for {name net} $reached {
+  dict set rerouted $name $net
+}
+foreach name [dict keys $touched] {
+  set net [[block] findNet $name]
+  if {$net ne "NULL"} {
+    dict set rerouted $name $net
+  }
+}
+foreach net [dict values $rerouted] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $eco_dir/reports/congestion_eco.rpt
+foreach name [lsort -unique $empty] {
+  set net [[block] findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+note "routing: [dict size $rerouted] nets routed again, [llength [lsort -unique $empty]] empty nets removed"
+
+# DETAILED ROUTE
+wait_for_memory
+detailed_route -output_drc $eco_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $eco_dir/reports/antenna.rpt
+note "detailed route: [regexp -all -line {^\s*violation type:} [exec cat $eco_dir/reports/route_drc.rpt]] violations"
+write_db $eco_dir/route.odb
+
+# Runs a flow script of the partition in the scratch root, where it reads and writes the ECO's folder.
+proc run_in_root {script log args} {
+  global root eco_dir thread_count
+  set here [pwd]
+  cd $root
+  set status [catch {exec -ignorestderr env LEVEL=check_partition {*}$args openroad -no_init -no_splash -exit \
+    -threads $thread_count -log build/check_partition/logs/$log $script > /dev/null} message]
+  cd $here
+  if {$status} {
+    error "late_eco: $script failed, see $eco_dir/logs/$log: $message"
+  }
+}
+
+# TIMING ON EXTRACTED WIRES
+set spef $eco_dir/route.spef
+run_in_root flow/partition/extract.tcl late_eco.extract.log STAGE=route SPEF=build/check_partition/route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+report_corner_slack $file
+report_check_types -max_slew -max_capacitance -violators > $eco_dir/reports/route.electrical.rpt
+set violators [regexp -all -line {VIOLATED} [exec cat $eco_dir/reports/route.electrical.rpt]]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+note "slew and capacitance violators: $violators"
+
+# REPAIR
+# As in the frozen partition's ECO stage: only where the routed ECO misses its limits, or keeps less
+# than 5 ps of setup or 6 ps of hold. Only new and resized cells move, and their nets are routed again.
+if {$setup_slack < 5.0 || $hold_slack < 6.0 || $violators > 0} {
+  set cells {}
+  foreach inst [[block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  bar_delay_cells
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 15 -repair_tns 100
+  allow_hold_cells
+  repair_timing -hold -hold_margin 10 -setup_margin 15
+
+  set locked {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set changed [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [dict values $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $eco_dir/reports/congestion_repair.rpt
+  note "repair: [expr {[llength [[block] getInsts]] - [dict size $cells]}] cells added, [dict size $changed] nets routed again"
+  wait_for_memory
+  detailed_route -output_drc $eco_dir/reports/repair_drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $eco_dir/reports/repair_antenna.rpt
+  note "detailed route after repair: [regexp -all -line {^\s*violation type:} [exec cat $eco_dir/reports/repair_drc.rpt]] violations"
+} else {
+  note "repair: none needed"
+}
+
+# FROZEN EDGES
+# Outline and pins must stay as the frozen partition has them, since the top places four copies.
+set die [[block] getDieArea]
+if {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] ne $die_before} {
+  error "late_eco: the die area has changed"
+}
+foreach inst [macro_instances] {
+  if {[lindex [dict get $frozen_cells [$inst getName]] 1] ne [$inst getLocation]} {
+    error "late_eco: macro [$inst getName] has moved"
+  }
+}
+check_grid_clear_of_macros
+write_db $eco_dir/eco.odb
+
+# The repaired wires, extracted again and timed at both corners
+run_in_root flow/partition/extract.tcl late_eco.extract_eco.log STAGE=eco SPEF=build/check_partition/eco.spef
+run_in_root flow/partition/eco_check.tcl late_eco.eco_check.log STAGE=eco SPEF=build/check_partition/eco.spef
+puts [exec cat $eco_dir/reports/eco.rpt]
+
+# FINISH
+# The frozen flow's finish stage, run in the scratch root: fill, supplies, database, DEF, netlist,
+# abstract, GDS and one Liberty view a corner, all in the ECO's folder.
+run_in_root flow/check_partition/finish.tcl late_eco.finish.log
+foreach output {finish.odb finish.def finish.v finish.gds check_partition.lef check_partition_slow.lib
+                check_partition_typical.lib check_partition_fast.lib} {
+  if {![file exists $eco_dir/$output]} {
+    error "late_eco: the finish stage wrote no $output"
+  }
+}
+note [exec cat $eco_dir/reports/finish.rpt]
+foreach corner {slow typical fast} {
+  note [exec grep -E {^(wns|tns|worst slack)} $eco_dir/reports/finish.$corner.rpt]
+}
