@@ -169,18 +169,41 @@ $(ECO_OUT)/synth.v: $(ECO_TREE)/designs/check_partition.json $(VIEWS) $(SYNTH_LI
 # ECO stage on the frozen database
 check_partition_eco: $(ECO_OUT)/finish.odb
 
+# The stage runs the frozen flow's extraction, ECO check and finish scripts in a scratch root that
+# late_eco.tcl makes, so that they read and write the ECO's folder. Repair, where it is needed, ends
+# in a second detailed route.
+ECO_SESSION = openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+ECO_IN_ROOT = cd $(ECO_OUT)/root && env LEVEL=check_partition
+
 $(ECO_OUT)/finish.odb: $(ECO_FROZEN_DIR)/finish.odb $(ECO_FROZEN_DIR)/synth.v $(ECO_OUT)/synth.v \
-		flow/eco_patch.py flow/check_partition/late_eco.tcl flow/lib.tcl flow/route_lib.tcl \
-		constraints/check_partition.func.sdc constraints/check_partition.view.sdc $(VIEWS)
+		flow/eco_patch.py $(wildcard flow/check_partition/late_eco*.tcl) flow/partition/extract.tcl \
+		flow/partition/eco_check.tcl flow/partition/finish.tcl flow/check_partition/finish.tcl \
+		flow/lib.tcl flow/route_lib.tcl constraints/check_partition.func.sdc constraints/check_partition.view.sdc $(VIEWS)
 	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
+	rm -f $(ECO_OUT)/repaired.odb $@
 	python3 flow/eco_patch.py --frozen $(ECO_FROZEN_DIR)/synth.v --changed $(ECO_OUT)/synth.v \
 		--out $(ECO_OUT)/patch.json
-	FROZEN_DIR=$(ECO_FROZEN_DIR) ECO_DIR=$(ECO_OUT) NUM_THREADS=$(NUM_THREADS) \
-		openroad -no_init -no_splash -exit -threads $(NUM_THREADS) -log $(ECO_OUT)/logs/late_eco.log \
+	FROZEN_DIR=$(ECO_FROZEN_DIR) ECO_DIR=$(ECO_OUT) $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.log \
 		flow/check_partition/late_eco.tcl
+	ECO_DIR=$(ECO_OUT) FROM=placed TO=route $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.route.log \
+		flow/check_partition/late_eco_route.tcl
+	$(ECO_IN_ROOT) STAGE=route SPEF=build/check_partition/route.spef $(ECO_SESSION) \
+		-log build/check_partition/logs/late_eco.extract.log flow/partition/extract.tcl
+	ECO_DIR=$(ECO_OUT) $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.repair.log flow/check_partition/late_eco_repair.tcl
+	if [ -f $(ECO_OUT)/repaired.odb ]; then \
+		ECO_DIR=$(ECO_OUT) FROM=repaired TO=eco $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.repair_route.log \
+			flow/check_partition/late_eco_route.tcl; \
+	fi
+	$(ECO_IN_ROOT) STAGE=eco SPEF=build/check_partition/eco.spef $(ECO_SESSION) \
+		-log build/check_partition/logs/late_eco.extract_eco.log flow/partition/extract.tcl
+	$(ECO_IN_ROOT) STAGE=eco SPEF=build/check_partition/eco.spef $(ECO_SESSION) \
+		-log build/check_partition/logs/late_eco.eco_check.log flow/partition/eco_check.tcl
+	$(ECO_IN_ROOT) $(ECO_SESSION) -log build/check_partition/logs/late_eco.finish.log flow/check_partition/finish.tcl
+	cat $(ECO_OUT)/reports/late_eco.rpt $(ECO_OUT)/reports/eco.rpt $(ECO_OUT)/reports/finish.rpt
 
 check_partition_eco-signoff: $(ECO_OUT)/finish.odb
-	signoff run signoff/check_partition_eco.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/check_partition_eco
+	signoff run signoff/check_partition_eco.toml -j $(NUM_THREADS) -D frozen_dir=$(ECO_FROZEN_DIR) $(SIGNOFF_FLAGS) \
+		--out build/signoff/check_partition_eco
 
 # Slack of the stage after the pair minimum in the frozen database, at SS on extracted wires
 pair_stage_slack: $(ECO_FROZEN_DIR)/finish.odb
@@ -273,8 +296,8 @@ $(LEVELS:%=%-signoff): %-signoff: %-finish
 
 ldpc_decoder-signoff: $(PARTITIONS:%=%-signoff)
 
-signoff: $(LEVELS:%=%-signoff)
-	$(MAKE) -k targets flat_timing scan_shift
+signoff: $(LEVELS:%=%-signoff) check_partition_eco-signoff
+	$(MAKE) -k targets flat_timing scan_shift pair_stage_slack
 
 # Flat timing of the whole decoder from every level's sign-off output. A
 # development run (FLAT_DEVELOPMENT=1) takes placed databases from

@@ -1,6 +1,10 @@
 include = "signoff/check_partition.limits.toml"
 design = "build/eco/check_partition.json"
 
+# The frozen partition's build; another can be named with -D frozen_dir=FOLDER.
+[vars]
+frozen_dir = "build/check_partition"
+
 # The patched RTL's netlist and the ECO stage's database and GDS
 [files]
 synth = "build/check_partition_eco/synth.v"
@@ -10,7 +14,7 @@ gds = "build/check_partition_eco/finish.gds"
 # The ECO keeps the frozen partition's pins, outline and cell places, so that all four instances at
 # the top take the changed master unchanged around it.
 [frozen]
-start = "build/check_partition/finish.odb"
+start = "$frozen_dir/finish.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
 
 # MACROS

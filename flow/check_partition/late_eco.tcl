@@ -3,15 +3,6 @@ source flow/route_lib.tcl
 source flow/check_partition/setup.tcl
 package require json
 
-# The timing views come from sessions of one corner each, which this script starts at the end. They
-# run in a scratch root whose build/check_partition is the ECO's folder, so that the flow's own view
-# writer reads the ECO database and writes its views there under the partition's name.
-set view_sdc constraints/$level.view.sdc
-if {[info exists ::env(VIEW_CORNER)]} {
-  write_partition_view $level $::env(VIEW_CORNER) $view_sdc
-  return
-}
-
 set frozen_dir $::env(FROZEN_DIR)
 set eco_dir $::env(ECO_DIR)
 set file $eco_dir/reports/late_eco.rpt
@@ -25,18 +16,6 @@ proc note {text} {
   puts $stream $text
   close $stream
   puts $text
-}
-
-# Detailed routing waits for 20 GB of free memory, since other routes share the machine.
-proc wait_for_memory {} {
-  while {1} {
-    regexp -line {^Mem:\s+\S+\s+\S+\s+\S+\s+\S+\s+\S+\s+(\S+)} [exec free -g] -> available
-    if {$available >= 20} {
-      return
-    }
-    puts "waiting for memory: $available GB available"
-    after 60000
-  }
 }
 
 # Finds a database object by a netlist name, whose brackets the database holds escaped.
@@ -60,6 +39,9 @@ proc find_iterm {inst pin} {
 }
 
 # SCRATCH ROOT
+# The frozen flow's extraction, ECO check and finish stages run in a root of their own, whose
+# build/check_partition is the ECO's folder, so that they read and write the ECO's databases and
+# views under the partition's name.
 set root $eco_dir/root
 file delete -force $root
 file mkdir $root/build
@@ -72,12 +54,7 @@ file link -symbolic $root/build/$level ../..
 # FROZEN DATABASE
 file copy -force $frozen_dir/finish.odb $eco_dir/frozen.odb
 read_platform
-read_corners {slow fast}
 read_db $eco_dir/frozen.odb
-set ::clock_tree_built 1
-read_repair_constraints $view_sdc
-set_repair_rc
-set_wire_rc -clock -layer M5
 
 set frozen_cells {}
 foreach inst [[block] getInsts] {
@@ -340,99 +317,8 @@ foreach name [lsort -unique $empty] {
 }
 note "routing: [dict size $rerouted] nets routed again, [llength [lsort -unique $empty]] empty nets removed"
 
-# DETAILED ROUTE
-wait_for_memory
-detailed_route -output_drc $eco_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $eco_dir/reports/antenna.rpt
-note "detailed route: [regexp -all -line {^\s*violation type:} [exec cat $eco_dir/reports/route_drc.rpt]] violations"
-write_db $eco_dir/route.odb
-
-# Runs a flow script of the partition in the scratch root, where it reads and writes the ECO's folder.
-proc run_in_root {script log args} {
-  global root eco_dir thread_count
-  set here [pwd]
-  cd $root
-  set status [catch {exec -ignorestderr env LEVEL=check_partition {*}$args openroad -no_init -no_splash -exit \
-    -threads $thread_count -log build/check_partition/logs/$log $script > /dev/null} message]
-  cd $here
-  if {$status} {
-    error "late_eco: $script failed, see $eco_dir/logs/$log: $message"
-  }
-}
-
-# TIMING ON EXTRACTED WIRES
-set spef $eco_dir/route.spef
-run_in_root flow/partition/extract.tcl late_eco.extract.log STAGE=route SPEF=build/check_partition/route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-report_corner_slack $file
-report_check_types -max_slew -max_capacitance -violators > $eco_dir/reports/route.electrical.rpt
-set violators [regexp -all -line {VIOLATED} [exec cat $eco_dir/reports/route.electrical.rpt]]
-set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-note "slew and capacitance violators: $violators"
-
-# REPAIR
-# As in the frozen partition's ECO stage: only where the routed ECO misses its limits, or keeps less
-# than 5 ps of setup or 6 ps of hold. Only new and resized cells move, and their nets are routed again.
-if {$setup_slack < 5.0 || $hold_slack < 6.0 || $violators > 0} {
-  set cells {}
-  foreach inst [[block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  global_route -start_incremental
-  bar_delay_cells
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 15 -repair_tns 100
-  allow_hold_cells
-  repair_timing -hold -hold_margin 10 -setup_margin 15
-
-  set locked {}
-  foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  set changed {}
-  foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set changed [$net getName] $net
-        }
-      }
-    }
-  }
-  foreach net [dict values $changed] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental -congestion_report_file $eco_dir/reports/congestion_repair.rpt
-  note "repair: [expr {[llength [[block] getInsts]] - [dict size $cells]}] cells added, [dict size $changed] nets routed again"
-  wait_for_memory
-  detailed_route -output_drc $eco_dir/reports/repair_drc.rpt -droute_end_iter 64 -verbose 1
-  check_antennas -report_file $eco_dir/reports/repair_antenna.rpt
-  note "detailed route after repair: [regexp -all -line {^\s*violation type:} [exec cat $eco_dir/reports/repair_drc.rpt]] violations"
-} else {
-  note "repair: none needed"
-}
-
 # FROZEN EDGES
-# Outline and pins must stay as the frozen partition has them, since the top places four copies.
+# Outline and macros must stay as the frozen partition has them, since the top places four copies.
 set die [[block] getDieArea]
 if {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] ne $die_before} {
   error "late_eco: the die area has changed"
@@ -442,25 +328,4 @@ foreach inst [macro_instances] {
     error "late_eco: macro [$inst getName] has moved"
   }
 }
-check_grid_clear_of_macros
-write_db $eco_dir/eco.odb
-
-# The repaired wires, extracted again and timed at both corners
-run_in_root flow/partition/extract.tcl late_eco.extract_eco.log STAGE=eco SPEF=build/check_partition/eco.spef
-run_in_root flow/partition/eco_check.tcl late_eco.eco_check.log STAGE=eco SPEF=build/check_partition/eco.spef
-puts [exec cat $eco_dir/reports/eco.rpt]
-
-# FINISH
-# The frozen flow's finish stage, run in the scratch root: fill, supplies, database, DEF, netlist,
-# abstract, GDS and one Liberty view a corner, all in the ECO's folder.
-run_in_root flow/check_partition/finish.tcl late_eco.finish.log
-foreach output {finish.odb finish.def finish.v finish.gds check_partition.lef check_partition_slow.lib
-                check_partition_typical.lib check_partition_fast.lib} {
-  if {![file exists $eco_dir/$output]} {
-    error "late_eco: the finish stage wrote no $output"
-  }
-}
-note [exec cat $eco_dir/reports/finish.rpt]
-foreach corner {slow typical fast} {
-  note [exec grep -E {^(wns|tns|worst slack)} $eco_dir/reports/finish.$corner.rpt]
-}
+write_db $eco_dir/placed.odb

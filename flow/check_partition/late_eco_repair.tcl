@@ -1,0 +1,94 @@
+source flow/lib.tcl
+source flow/route_lib.tcl
+source flow/check_partition/setup.tcl
+
+# TIMING ON EXTRACTED WIRES
+set eco_dir $::env(ECO_DIR)
+set file $eco_dir/reports/late_eco.rpt
+read_platform
+read_corners {slow fast}
+read_db $eco_dir/route.odb
+set ::clock_tree_built 1
+read_repair_constraints constraints/$level.view.sdc
+set_repair_rc
+set_wire_rc -clock -layer M5
+set_repair_cells
+set_dont_use {HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+foreach corner {slow fast} {
+  read_spef -corner $corner $eco_dir/route.spef
+}
+set stream [open $file a]
+puts $stream "routed, extracted"
+close $stream
+report_corner_slack $file
+report_check_types -max_slew -max_capacitance -violators > $eco_dir/reports/route.electrical.rpt
+set violators [regexp -all -line {VIOLATED} [exec cat $eco_dir/reports/route.electrical.rpt]]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+set stream [open $file a]
+puts $stream "slew and capacitance violators: $violators"
+close $stream
+
+# REPAIR
+# As in the frozen partition's ECO stage: only where the routed ECO misses its limits, or keeps less
+# than 5 ps of setup or 6 ps of hold. Only new and resized cells move, and their nets lose their wires
+# for the detailed route that follows.
+if {$setup_slack >= 5.0 && $hold_slack >= 6.0 && $violators == 0} {
+  set stream [open $file a]
+  puts $stream "repair: none needed"
+  close $stream
+  write_db $eco_dir/eco.odb
+  return
+}
+
+set cells {}
+foreach inst [[block] getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -start_incremental
+bar_delay_cells
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 15 -repair_tns 100
+allow_hold_cells
+repair_timing -hold -hold_margin 10 -setup_margin 15
+
+set locked {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set changed {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [dict values $changed] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $eco_dir/reports/congestion_repair.rpt
+set stream [open $file a]
+puts $stream "repair: [expr {[llength [[block] getInsts]] - [dict size $cells]}] cells added, [dict size $changed] nets routed again"
+close $stream
+write_db $eco_dir/repaired.odb
