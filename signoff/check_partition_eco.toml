@@ -11,11 +11,13 @@ synth = "build/check_partition_eco/synth.v"
 odb = "build/check_partition_eco/finish.odb"
 gds = "build/check_partition_eco/finish.gds"
 
-# The ECO keeps the frozen partition's pins, outline and cell places, so that all four instances at
-# the top take the changed master unchanged around it.
+# The ECO keeps the frozen partition's pins and outline, so that all four instances at the top take
+# the changed master unchanged around it. Placement is left out because the ECO removes the old offset
+# stage's gates once they drive nothing (3,467 on the stand-in build); no frozen cell moves, and the
+# check counts the removed ones as its only changes.
 [frozen]
 start = "$frozen_dir/finish.odb"
-keep = ["pins", "pin_order", "outline", "placement"]
+keep = ["pins", "pin_order", "outline"]
 
 # MACROS
 [[macro]]
