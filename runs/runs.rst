@@ -54,6 +54,9 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-23  4f5008e  ldpc_decoder      gl. route   +1.4   0     +14.7  0              one corner a session, on the views of 0a94280
 12-23  4f5008e  ldpc_decoder      route                                     0    37 min on 8 threads
 12-23  4f5008e  ldpc_decoder      sign-off    +17.7  0     +1.6   0              all run pass but drc (not run); 7,941 cells
+12-23  834dda1  check_partition   ECO synth                                      9,715 um2 (69,160), pair offset RTL
+12-23  834dda1  check_partition   ECO place                                      +6,083 / -3,467 cells, stand-in
+12-23  834dda1  check_partition   ECO route                                      stopped: past 13.3 GB of a 10 GB cap
 =====  =======  ================  ==========  =====  ====  =====  ========  ===  ==================================
 
 Records: ``synthesis.rst`` (cell counts and the list depth), ``placement.rst``
@@ -67,8 +70,9 @@ top's clock tree, its balance against the partitions and its routes, on
 development views of the partitions) and ``partition_route.rst`` (the first
 routed partitions and their sign-off runs), ``flat_timing_signoff.rst`` (flat
 timing of those outputs in both modes), ``partition_rebuild.rst`` (the
-partitions' second build and the ECO stage) and ``top_fix.rst`` (the top's
-open sign-off items closed). Pictures of
+partitions' second build and the ECO stage), ``top_fix.rst`` (the top's
+open sign-off items closed) and ``late_eco.rst`` (the pair offset ECO on the
+check partition). Pictures of
 the placed levels: ``check_partition_place.png``, ``symbol_partition_place.png``
 and ``ldpc_decoder_place.png``; of the routed partitions:
 ``check_partition_route.png``, ``symbol_partition_route.png`` and the finished
