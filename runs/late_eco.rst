@@ -86,6 +86,14 @@ kernel ended it). The ECO's detailed route, extraction, repair, finish
 stage, GDS and views have therefore not been run, and
 ``build/check_partition_eco`` holds only ``placed.odb``.
 
+A second trial, outside the committed scripts, cleared the global-route
+guides of the 69,369 nets that keep their frozen wires, leaving guides on the
+6,775 open ones, in case the router then read less. Pin access again took
+about 14 minutes at 0.9 GB, and the resident size rose to 9.6 GB while the
+router built its pin and track queries, before the first routing pass, so a
+watchdog ended it there. Clearing the guides does not bring the route under
+the cap, and the memory goes to the whole layout that the router reads.
+
 Sign-off on the placed ECO database
 -----------------------------------
 
@@ -123,6 +131,12 @@ Unit    Tree    Worst slack Reserve
 1       input   523.0 ps    350 ps
 1       output  546.5 ps    350 ps
 ======  ======  ==========  =========
+
+The same script on the placed ECO database, where the offset adder is in
+the stage but the changed nets have no wires yet, read 448.7, 456.8, 450.5
+and 458.8 ps. The adder therefore takes about 75 ps before its wires, well
+inside the reserve. The script's MISSED verdict has not been seen on a real
+database, since none of the ones at hand misses the reserve.
 
 Open
 ----
