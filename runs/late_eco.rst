@@ -113,8 +113,12 @@ frozen      FAIL     pins, pin order and outline unchanged; placement: 3,467
 ==========  =======  =====================================================
 
 Placement was then taken out of the ``[frozen]`` table, with the reason in
-the configuration. The timing, layout and deck groups wait for a routed ECO
-database.
+the configuration, and ``--only frozen`` passed on the same database (pins,
+pin order and outline). The function group ran on the patched RTL with the
+committed configuration: coverage passed, and mutants caught 29 of 30 over
+all modules (the one left, in the new saturation, proved equivalent) and 18
+of 20 in control logic. The timing, layout and deck groups, gatesim and the
+final-netlist checks wait for a routed ECO database.
 
 Slack reserve of the offset stage
 ---------------------------------
