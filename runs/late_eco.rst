@@ -127,14 +127,18 @@ Slack reserve of the offset stage
 stage after ``pair_min_q`` on the stand-in's finish database, extracted with
 the kit's RCX rules, at SS alone:
 
-======  ======  ==========  =========
-Unit    Tree    Worst slack Reserve
-======  ======  ==========  =========
-0       input   524.6 ps    350 ps
-0       output  530.2 ps    350 ps
-1       input   523.0 ps    350 ps
-1       output  546.5 ps    350 ps
-======  ======  ==========  =========
+It ran again on a copy of the rebuilt frozen database once its finish stage
+had written ``finish.odb`` (18:36), with the same synthesized netlist as the
+stand-in:
+
+======  ======  ===================  ===================  =========
+Unit    Tree    Stand-in             Rebuilt frozen       Reserve
+======  ======  ===================  ===================  =========
+0       input   524.6 ps             524.6 ps             350 ps
+0       output  530.2 ps             526.0 ps             350 ps
+1       input   523.0 ps             526.5 ps             350 ps
+1       output  546.5 ps             539.7 ps             350 ps
+======  ======  ===================  ===================  =========
 
 The same script on the placed ECO database, where the offset adder is in
 the stage but the changed nets have no wires yet, read 448.7, 456.8, 450.5
@@ -146,7 +150,6 @@ Open
 ----
 
 - The ECO's detailed route and everything after it, above.
-- The same figures on the rebuilt frozen database, which was still in its ECO
-  stage when these runs ended.
+- The ECO on the rebuilt frozen database beyond its patch and placement.
 - The 15 new registers are plain flops on no scan chain, so the scan shift
   simulation of the ECO netlist would not reach them.
