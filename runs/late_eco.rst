@@ -120,6 +120,13 @@ all modules (the one left, in the new saturation, proved equivalent) and 18
 of 20 in control logic. The timing, layout and deck groups, gatesim and the
 final-netlist checks wait for a routed ECO database.
 
+The patch and placement step then ran on a copy of the rebuilt frozen
+database (78,346 cells without fill, the same synthesized netlist): 6,083
+cells added, 3,468 removed, largest legalization move 9.2 um, 6,763 nets
+marked for routing. On that placed database ``--only equiv,structure,frozen``
+passed, with 0 cells moved or resized and 4,145 nets rerouted. Its detailed
+route was not started, for the memory reason above.
+
 Slack reserve of the offset stage
 ---------------------------------
 

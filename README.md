@@ -30,9 +30,10 @@ ECO on the frozen check-node partition. Its RTL, model, bench and
 specification changes are patches in `eco/`, which `make eco-tree` applies to
 a copy in `build/eco/tree`; `make check_partition_eco` patches a copy of the
 frozen database, and `signoff/check_partition_eco.toml` signs it off to the
-same limits. On the previous build the patch adds 6,083 cells and removes
-3,467, and its netlist is proved equal to the patched RTL's, but its detailed
-route has not run within the memory that was free (`runs/late_eco.rst`).
+same limits. On the rebuilt frozen partition the patch adds 6,083 cells and
+removes 3,468, and the placed netlist is proved equal to the patched RTL's
+netlist, but its detailed route has not run within the memory that the run
+could take (`runs/late_eco.rst`).
 
 The RTL is frozen at commit e98877d. Later RTL changes need a reason from a
 report, a review or a failing test. The outlines that the utilization targets
