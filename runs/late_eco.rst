@@ -77,7 +77,7 @@ Detailed route
 The first detailed route of the ECO shared a session with both corners'
 Liberty and reached 11.2 GB while three other routes left 2 GB free on the
 machine, so we stopped it. Detailed routing now has a session without
-Liberty, which starts only when 20 GB are free. Pin access took 14 minutes
+Liberty, on eight threads like the frozen route. Pin access took 14 minutes
 (57 minutes of CPU) at 0.8 GB, and the resident size then grew past 13.3 GB
 while the guides were read, which breaks this run's memory cap of 10 GB. We
 stopped it there. The router reads the whole partition however few nets are

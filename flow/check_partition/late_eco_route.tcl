@@ -3,21 +3,13 @@ source flow/route_lib.tcl
 source flow/check_partition/setup.tcl
 
 # Detailed route of the ECO's changed nets, in a session without timing libraries to keep the
-# memory low. It waits for 20 GB of free memory, since the partitions' own routes share the machine.
+# memory low, on the frozen route's eight threads
 set eco_dir $::env(ECO_DIR)
 set from $::env(FROM)
 set to $::env(TO)
 read_platform
 read_db $eco_dir/$from.odb
-
-while {1} {
-  regexp -line {^Mem:\s+\S+\s+\S+\s+\S+\s+\S+\s+\S+\s+(\S+)} [exec free -g] -> available
-  if {$available >= 20} {
-    break
-  }
-  puts "waiting for memory: $available GB available"
-  after 60000
-}
+set_thread_count 8
 
 detailed_route -output_drc $eco_dir/reports/$to.drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $eco_dir/reports/$to.antenna.rpt
