@@ -48,8 +48,8 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-23  4dbabaa  symbol_partition  clock       +53.1  0     +12.1                 3,554 um2 (29,997), pin buffer, HB1xp67 only
 12-23  4dbabaa  symbol_partition  gl. route   +33.5  0     +9.0   0              after repair with margins
 12-23  4dbabaa  check_partition   route                                          killed by the kernel (out of memory) at 18.4 GB in pass 0, beside three other routes
-12-23  4dbabaa  symbol_partition  route       -47.1  -155  +9.7          1    extracted in the ECO stage; 127 min on 6 threads on a loaded machine
-12-23  0f8466b  symbol_partition  eco         -69.7  -503  +9.4          1    41 cells added, 113 nets routed again: worse
+12-23  4dbabaa  symbol_partition  route       -47.1  -155  +9.7             1    extracted in the ECO stage; 127 min on 6 threads on a loaded machine
+12-23  0f8466b  symbol_partition  eco         -69.7  -503  +9.4             1    41 cells added, 113 nets routed again: worse
 12-23  0f8466b  symbol_partition  sign-off    -69.7  -508  +9.4   0         1    OPEN: setup, slew, cap, 1 marker; 30,275 cells
 12-23  4f5008e  ldpc_decoder      gl. route   +1.4   0     +14.7  0              one corner a session, on the views of 0a94280
 12-23  4f5008e  ldpc_decoder      route                                     0    37 min on 8 threads
@@ -57,6 +57,16 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-23  834dda1  check_partition   ECO synth                                      9,715 um2 (69,160), pair offset RTL
 12-23  834dda1  check_partition   ECO place                                      +6,083 / -3,467 cells, stand-in
 12-23  834dda1  check_partition   ECO route                                      stopped: past 13.3 GB of a 10 GB cap
+12-23  c6b4982  check_partition   gl. route   +12.1  0     +14.7  0              scaled wire capacitance; -14.2 ps hold before repair
+12-23  c6b4982  symbol_partition  gl. route   +3.9   0     +13.8  0              scaled wire capacitance; -55.9 ps before repair
+12-23  c6b4982  check_partition   route       +35.0  0     +4.4             0    extracted in the ECO stage; 59 min on 8 threads
+12-23  c6b4982  symbol_partition  route       +20.8  0     +6.2             2    extracted in the ECO stage; 85 min on 6 threads
+12-23  e2f148f  check_partition   eco         +35.0  0     +4.4             0    repair undone: the router stopped with DRT-1231
+12-23  c6b4982  symbol_partition  eco         +23.3  0     +10.6            2    18 cells added, 51 nets routed again
+12-23  e2f148f  check_partition   sign-off    +27.6  0     +4.4   0         0    FAIL: IR 0.772%; 9,753 um2 (75,315)
+12-23  c6b4982  symbol_partition  sign-off    +23.3  0     +10.6  0         2    OPEN: 2 markers; 3,509 um2 (30,592)
+12-23  e2f148f  ldpc_decoder      gl. route   +9.6   0     +14.7  0              on the third build's views
+12-23  e2f148f  ldpc_decoder      route                                     0    on the third build's views
 =====  =======  ================  ==========  =====  ====  =====  ========  ===  ==================================
 
 Records: ``synthesis.rst`` (cell counts and the list depth), ``placement.rst``
@@ -70,7 +80,8 @@ top's clock tree, its balance against the partitions and its routes, on
 development views of the partitions) and ``partition_route.rst`` (the first
 routed partitions and their sign-off runs), ``flat_timing_signoff.rst`` (flat
 timing of those outputs in both modes), ``partition_rebuild.rst`` (the
-partitions' second build and the ECO stage), ``top_fix.rst`` (the top's
+partitions' second build and the ECO stage), ``partition_third_build.rst``
+(the partitions' third build, with the estimate scaled to extraction), ``top_fix.rst`` (the top's
 open sign-off items closed) and ``late_eco.rst`` (the pair offset ECO on the
 check partition). Pictures of
 the placed levels: ``check_partition_place.png``, ``symbol_partition_place.png``

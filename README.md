@@ -12,18 +12,18 @@ macros in all.
 <img src="runs/check_partition_route.png" width="150" alt="Routed check-node partition">
 <img src="runs/symbol_partition_route.png" width="135" alt="Routed symbol partition">
 
-The design is **not signed off**. The check-node partition's finished
-database is still that of the first build (scripts of 0a94280), whose
-sign-off run ends OPEN on -3.1 ps of setup and 43 slew pins; its second
-build stopped when the kernel ended its detailed route out of memory. The
-symbol partition's second build (4dbabaa, ECO stage 0f8466b) routes to one
-router marker and extracts to -47.1 ps of setup before its ECO stage and
--69.7 ps after it. The top, on the first build's partition views, now passes
-every sign-off group that has been run on it (setup +17.7 ps, hold +1.6 ps,
-no router marker, LVS, IR, clocks, equivalence); DRC has not been run on
-that layout, and its verdict waits for the partitions. Each open item stands
-in `signoff/pending`, among them the check-node partition's size, 2.8 times
-the plan (see `runs/synthesis.rst`).
+The design is **not signed off**. The partitions' third build (scripts of
+c6b4982, the check partition's ECO stage e2f148f) passes setup, hold, slew
+and capacitance at both partitions: +27.6 / +4.4 ps (check) and +23.3 /
++10.6 ps (symbol). The check partition's sign-off run misses only its static
+IR drop (0.772% against 0.75%), and the symbol partition's ends OPEN on two
+router markers at one register file's pins (`runs/partition_third_build.rst`).
+The top has been rebuilt on these views (0 router markers), and its sign-off
+run, flat timing and DRC on that layout had not ended at this commit; the
+top's last whole figures are those of the first build's views (setup
++17.7 ps, hold +1.6 ps, DRC not run). Each open item stands in
+`signoff/pending`, among them the check-node partition's size, 2.8 times the
+plan (see `runs/synthesis.rst`).
 
 The late change (PAIR_OFFSET on the pair minimum of each merge tree) is an
 ECO on the frozen check-node partition. Its RTL, model, bench and
@@ -54,29 +54,29 @@ SRAM timing and power rest on typical-only views and are estimates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Sign-off setup slack at SS, func, extracted | not negative | -3.1 ps (check), -66.9 ps (symbol, first build), +17.7 ps (top, timed with the partitions' views) | 0a94280 and 4f5008e, `signoff run` of each level, `runs/partition_route.rst`, `runs/top_fix.rst` |
-| Sign-off hold slack, worst corner | not negative | +7.6 ps (check, FF), +12.4 ps (symbol, FF, first build), +1.6 ps (top, shift at FF) | 0a94280 and 4f5008e, `signoff run` |
-| Shift mode setup at SS (100 MHz) | not negative | +3.60 ns (check), +3.54 ns (symbol) | 0a94280, `signoff run` |
-| Slew and capacitance limits | none over | 43 pins over 0.32 ns (check); 256 pins and 4 over 23 fF (symbol) | 0a94280, `signoff run` |
+| Sign-off setup slack at SS, func, extracted | not negative | +27.6 ps (check), +23.3 ps (symbol), +17.7 ps (top on the first build's views) | e2f148f and c6b4982, `signoff run` of each partition, `runs/partition_third_build.rst`; 4f5008e, `runs/top_fix.rst` |
+| Sign-off hold slack, worst corner | not negative | +4.4 ps (check, FF), +10.6 ps (symbol, FF), +1.6 ps (top on the first build's views, shift at FF) | e2f148f, c6b4982 and 4f5008e, `signoff run` |
+| Shift mode setup at SS (100 MHz) | not negative | +3.63 ns (check), +3.63 ns (symbol) | e2f148f and c6b4982, `signoff run` |
+| Slew and capacitance limits | none over | none over at either partition | e2f148f and c6b4982, `signoff run` |
 | Partition port budgets, flat with extracted parasitics | held at every partition pin | on the first build (partitions 0a94280, top facd7e2), both modes: 2 pins broken at SS and 745 at FF; flat setup -66.9 ps, hold -11.3 ps at SS and -21.1 ps at FF, where the north partitions were clocked 67 ps later than their views said (`runs/flat_timing_signoff.rst`); not run since | de2c574, `make flat_timing` |
-| Skew at port registers | within 5% of the period or 30 ps of the mean | 6.4 ps (check), 13.9 ps (symbol), within the limit at the top | 0a94280 and facd7e2, `signoff run` |
+| Skew at port registers | within 5% of the period or 30 ps of the mean | 8.7 ps (check), 15.1 ps (symbol), within the limit at the top (facd7e2) | e2f148f and c6b4982, `signoff run` |
 | Throughput, three-iteration codewords | at least 3,500 Mb/s | 3,846 Mb/s (1,065 cycles a codeword) | e98877d, bench run `workload` |
 | Cycles per iteration | at most 300 | held by an RTL assertion in every bench run | e98877d, `make bench` |
-| Check-node utilization and outline | 54%, 2:1, pin edge long | 54.6% at the floorplan (58.7% finished), 2.001:1, pins east | 0a94280, `make targets` |
-| Symbol utilization and outline | 48%, 1:2 | 48.9% at the floorplan (53.0% finished), 1:1.998 | 0a94280, `make targets` |
+| Check-node utilization and outline | 54%, 2:1, pin edge long | 54.6% at the floorplan (58.2% finished, by sign-off), 2.001:1, pins east | 0a94280, `make targets`; e2f148f, `signoff run` |
+| Symbol utilization and outline | 48%, 1:2 | 48.9% at the floorplan (53.8% finished, by sign-off), 1:1.998 | 0a94280, `make targets`; c6b4982, `signoff run` |
 | Top channels | at most 12 um | 11.988 um beside the symbol partition; the free area above it is 109.8 um wide | 0a94280, `make targets` on the clocked top |
-| SLVT share of cells | at most 25% per level | 0.5% (check), 0.4% (symbol), 0.8% (top, clocked) | 0a94280, `make targets` |
-| Static IR drop per rail | 3% (0.75% per partition, 2.25% top) | 0.738% (check), 0.577% (symbol; 0.493% on its second build, 0f8466b), 0.92% (VDD) and 0.80% (VSS) at the top; the sum is not run on these | 0a94280, 0f8466b and 4f5008e, `signoff run` |
-| SRAM power against the stated figures | 5.1 mW per check partition, 19.2 mW symbol | 6.35 mW (check), 21.59 mW (symbol), from the workload on the final netlists | 0a94280, `signoff run` |
-| Cells per level | about 24,000, 18,000, 12,000 | synthesized 67,354, 19,407, 5,689; finished 73,529 and 27,773 | 0a94280, `signoff run`; 1d0bd25, `runs/synthesis.rst` |
+| SLVT share of cells | at most 25% per level | 0.5% (check), 0.6% (symbol), 0.8% (top) | e2f148f and c6b4982, the finish stage's report; 0a94280, `make targets` |
+| Static IR drop per rail | 3% (0.75% per partition, 2.25% top) | 0.772% (check, over its share), 0.618% (symbol), 0.92% (VDD) and 0.80% (VSS) at the top on the first build's views; the sum is not run on these | e2f148f, c6b4982 and 4f5008e, `signoff run` |
+| SRAM power against the stated figures | 5.1 mW per check partition, 19.2 mW symbol | 6.35 mW (check), 21.52 mW (symbol), from the workload on the final netlists | e2f148f and c6b4982, `signoff run` |
+| Cells per level | about 24,000, 18,000, 12,000 | synthesized 67,354, 19,407, 5,689; finished 75,315 and 30,592 | e2f148f and c6b4982, `signoff run`; 1d0bd25, `runs/synthesis.rst` |
 | Pair-minimum stage slack at SS | at least 350 ps | 394.3 ps (input tree), 470.5 ps (output tree) | acce1e8, `runs/placement.rst` |
 | Coverage | 90% of lines and branches | 100% and 100% | e98877d RTL, `signoff run` of each partition |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 (check's run), 27 of 30 and 18 of 20 (symbol's run) | e98877d RTL, `signoff run` of each partition, `runs/mutants.rst` |
 | Four-state reset simulation | no unknown control output after reset | 5 scenarios pass | e98877d, `make four_state` |
 | Scan | full scan, chains at every level | 8 chains a level; shift passes through every chain of every level's final netlist, the top flat through the partitions (1,097 to 1,098, 374 to 375 and 4,937 to 4,943 flops a chain); with the top's flops at the chain tails it passes again (39,510 flops) | 0a94280, facd7e2 and c5db6d2, `make scan_shift` |
 | Clock-pin slew at TT | at most 60 ps | top: worst 17.8 ps (120 ps on 229 pins before the clock fixes); partitions within it | 4f5008e and 0a94280, `signoff run` |
-| Routing | no router marker | 0 (check), 3 Lef58EolKeepOut on M4 (symbol, first build; 1 on the second, 4dbabaa), 0 at the top | 0a94280 and 4f5008e, `signoff run`; `runs/partition_rebuild.rst` |
-| DRC, LVS, antenna | clean | both partitions clean (DRC on the deck's sampled windows, no class beyond a stock block's; LVS by connectivity, as ASAP7 has no deck; no antenna rules); top LVS passes, top DRC not run to its end | 0a94280 and 4f5008e, `signoff run` |
+| Routing | no router marker | 0 (check), 2 Lef58EolKeepOut on M4 (symbol), 0 at the top (router, on the third build's views) | e2f148f and c6b4982, `signoff run`; the top's route stage report |
+| DRC, LVS, antenna | clean | both partitions clean (DRC on the deck's sampled windows, no class beyond a stock block's; LVS by connectivity, as ASAP7 has no deck; no antenna rules); top LVS passes, top DRC not run to its end | e2f148f, c6b4982 and 4f5008e, `signoff run` |
 
 ## Documents
 
