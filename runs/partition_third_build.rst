@@ -95,7 +95,8 @@ Findings:
   passes, so the router's ECO pass does not repeat exactly at 8 threads.
 - The fallback copies the routed database with its file date, so the next
   ``make`` finds the ECO database older than its stamp and runs the stage
-  again. We set the date by hand for this run; the script still has to.
+  again. We set the date by hand for this run, and the stage now sets it
+  itself (its next run repeats the stage on the same routed database).
 - The two symbol markers sit where the earlier builds had one: nets of lane
   2 pass the rdata_out pins on the east edge of lane 4's high register file
   (x = 52.944 um), and neither the router nor the ECO stage's second routing

@@ -15,6 +15,7 @@ if {[catch {source flow/partition/eco.tcl} message options]} {
   puts $stream "repair undone: the detailed route stopped with $message; the stage keeps the routed database"
   close $stream
   file copy -force [stage_file $level route] [stage_file $level eco]
+  file mtime [stage_file $level eco] [clock seconds]
   exec -ignorestderr env LEVEL=$level STAGE=eco SPEF=build/$level/eco.spef openroad -no_init -no_splash -exit \
     -threads $thread_count -log build/$level/logs/eco.extract.log flow/partition/extract.tcl > /dev/null
   exec -ignorestderr env LEVEL=$level STAGE=eco SPEF=build/$level/eco.spef openroad -no_init -no_splash -exit \
