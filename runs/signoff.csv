@@ -5,10 +5,10 @@ check_partition,core_area_um2,19153.7
 check_partition,die_area_um2,19793.2
 check_partition,excepted_endpoints,0
 check_partition,exceptions,2
-check_partition,hold_slack_ns,0.007582
+check_partition,hold_slack_ns,0.00439
 check_partition,period_ns,1
 check_partition,power_mw,35.7241
-check_partition,setup_slack_ns,-0.003108
+check_partition,setup_slack_ns,0.027562
 check_partition,synth_cells,67354
 check_partition,timed_endpoints,36664
 check_partition,wire_length_um,404341
