@@ -160,3 +160,20 @@ Open
 - The ECO on the rebuilt frozen database beyond its patch and placement.
 - The 15 new registers are plain flops on no scan chain, so the scan shift
   simulation of the ECO netlist would not reach them.
+
+Detailed route on the third build's frozen database
+---------------------------------------------------
+
+``make check_partition_eco`` on the rebuilt frozen check partition (e2f148f),
+detailed route on 8 threads in its own session, beside the top's sign-off
+run. Pin access and the first two passes ran at 20 to 22 GB (13,730 and
+4,708 markers), and the third stopped::
+
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [ERROR DRT-1231] Pin g_unit\[0\].u_unit.u_output_tree.pair_partial_q\[350\]$_DFF_P_/SE does not have access point
+
+This is the pin at which the frozen partition's own ECO stage stopped twice
+(``partition_third_build.rst``). The flop and its scan-enable net are
+unchanged by either ECO, and pin access reported every pin accessible, so
+the router fails at this pin whenever it routes the frozen partition again
+from its routed wires. No finished ECO database exists yet.

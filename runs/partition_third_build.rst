@@ -104,3 +104,16 @@ Findings:
 - The check partition's static IR drop on VDD rose from 0.738% to 0.772%,
   worst at ``clkbuf_macro_u_fifo.g_slice[2].u_macro.u_macro`` (31.05,
   194.67 um), the clock buffer of a FIFO macro 3 um below the north edge.
+
+The top on the third build's views
+----------------------------------
+
+``make ldpc_decoder-finish`` rebuilt the top from its floorplan on these
+views in 37 minutes: global route +9.6 / +14.7 ps after repair (-2.3 ps
+before), no overflow, no router marker. ``signoff run
+signoff/ldpc_decoder.toml --only function,logic,timing,layout,project,lvs``
+passed all but electrical: setup +24.0 ps at SS, hold +1.2 ps (shift, FF),
+14 pins over 0.32 ns of slew (worst 0.337 ns at ``_5253_/B``), IR drop
+1.419% (VDD) and 1.561% (VSS), LVS. ``python3 flow/ir_sum.py`` then summed
+2.191% (VDD) and 2.203% (VSS) against 3%. DRC, flat timing and scan shift
+were not run on this layout.

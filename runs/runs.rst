@@ -67,6 +67,7 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-23  c6b4982  symbol_partition  sign-off    +23.3  0     +10.6  0         2    OPEN: 2 markers; 3,509 um2 (30,592)
 12-23  e2f148f  ldpc_decoder      gl. route   +9.6   0     +14.7  0              on the third build's views
 12-23  e2f148f  ldpc_decoder      route                                     0    on the third build's views
+12-23  e2f148f  ldpc_decoder      sign-off    +24.0  0     +1.2   0         0    FAIL: 14 slew pins; DRC not run; 7,971 cells
 =====  =======  ================  ==========  =====  ====  =====  ========  ===  ==================================
 
 Records: ``synthesis.rst`` (cell counts and the list depth), ``placement.rst``

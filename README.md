@@ -18,10 +18,10 @@ and capacitance at both partitions: +27.6 / +4.4 ps (check) and +23.3 /
 +10.6 ps (symbol). The check partition's sign-off run misses only its static
 IR drop (0.772% against 0.75%), and the symbol partition's ends OPEN on two
 router markers at one register file's pins (`runs/partition_third_build.rst`).
-The top has been rebuilt on these views (0 router markers), and its sign-off
-run, flat timing and DRC on that layout had not ended at this commit; the
-top's last whole figures are those of the first build's views (setup
-+17.7 ps, hold +1.6 ps, DRC not run). Each open item stands in
+The top, rebuilt on these views (e2f148f), passes every sign-off group run on
+it but electrical (14 pins up to 0.337 ns against 0.32 ns of slew): setup
++24.0 ps, hold +1.2 ps (shift, FF), no router marker, LVS and IR drop. DRC
+and flat timing have not been run on that layout. Each open item stands in
 `signoff/pending`, among them the check-node partition's size, 2.8 times the
 plan (see `runs/synthesis.rst`).
 
@@ -32,8 +32,9 @@ a copy in `build/eco/tree`; `make check_partition_eco` patches a copy of the
 frozen database, and `signoff/check_partition_eco.toml` signs it off to the
 same limits. On the rebuilt frozen partition the patch adds 6,083 cells and
 removes 3,468, and the placed netlist is proved equal to the patched RTL's
-netlist, but its detailed route has not run within the memory that the run
-could take (`runs/late_eco.rst`).
+netlist, but its detailed route stops with DRT-1231 at an unchanged flop's
+scan-enable pin, where the frozen partition's own ECO stage stopped too
+(`runs/late_eco.rst`).
 
 The RTL is frozen at commit e98877d. Later RTL changes need a reason from a
 report, a review or a failing test. The outlines that the utilization targets
@@ -54,10 +55,10 @@ SRAM timing and power rest on typical-only views and are estimates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Sign-off setup slack at SS, func, extracted | not negative | +27.6 ps (check), +23.3 ps (symbol), +17.7 ps (top on the first build's views) | e2f148f and c6b4982, `signoff run` of each partition, `runs/partition_third_build.rst`; 4f5008e, `runs/top_fix.rst` |
-| Sign-off hold slack, worst corner | not negative | +4.4 ps (check, FF), +10.6 ps (symbol, FF), +1.6 ps (top on the first build's views, shift at FF) | e2f148f, c6b4982 and 4f5008e, `signoff run` |
+| Sign-off setup slack at SS, func, extracted | not negative | +27.6 ps (check), +23.3 ps (symbol), +24.0 ps (top, timed with the partitions' views) | e2f148f and c6b4982, `signoff run` of each level (the top's without DRC), `runs/partition_third_build.rst` |
+| Sign-off hold slack, worst corner | not negative | +4.4 ps (check, FF), +10.6 ps (symbol, FF), +1.2 ps (top, shift at FF) | e2f148f and c6b4982, `signoff run` |
 | Shift mode setup at SS (100 MHz) | not negative | +3.63 ns (check), +3.63 ns (symbol) | e2f148f and c6b4982, `signoff run` |
-| Slew and capacitance limits | none over | none over at either partition | e2f148f and c6b4982, `signoff run` |
+| Slew and capacitance limits | none over | none over at either partition; 14 pins over 0.32 ns at the top (worst 0.337 ns) | e2f148f and c6b4982, `signoff run` |
 | Partition port budgets, flat with extracted parasitics | held at every partition pin | on the first build (partitions 0a94280, top facd7e2), both modes: 2 pins broken at SS and 745 at FF; flat setup -66.9 ps, hold -11.3 ps at SS and -21.1 ps at FF, where the north partitions were clocked 67 ps later than their views said (`runs/flat_timing_signoff.rst`); not run since | de2c574, `make flat_timing` |
 | Skew at port registers | within 5% of the period or 30 ps of the mean | 8.7 ps (check), 15.1 ps (symbol), within the limit at the top (facd7e2) | e2f148f and c6b4982, `signoff run` |
 | Throughput, three-iteration codewords | at least 3,500 Mb/s | 3,846 Mb/s (1,065 cycles a codeword) | e98877d, bench run `workload` |
@@ -66,7 +67,7 @@ SRAM timing and power rest on typical-only views and are estimates.
 | Symbol utilization and outline | 48%, 1:2 | 48.9% at the floorplan (53.8% finished, by sign-off), 1:1.998 | 0a94280, `make targets`; c6b4982, `signoff run` |
 | Top channels | at most 12 um | 11.988 um beside the symbol partition; the free area above it is 109.8 um wide | 0a94280, `make targets` on the clocked top |
 | SLVT share of cells | at most 25% per level | 0.5% (check), 0.6% (symbol), 0.8% (top) | e2f148f and c6b4982, the finish stage's report; 0a94280, `make targets` |
-| Static IR drop per rail | 3% (0.75% per partition, 2.25% top) | 0.772% (check, over its share), 0.618% (symbol), 0.92% (VDD) and 0.80% (VSS) at the top on the first build's views; the sum is not run on these | e2f148f, c6b4982 and 4f5008e, `signoff run` |
+| Static IR drop per rail | 3% (0.75% per partition, 2.25% top) | 0.772% (check, over its share), 0.618% (symbol), 1.419% (VDD) and 1.561% (VSS) at the top; summed 2.191% (VDD) and 2.203% (VSS) | e2f148f and c6b4982, `signoff run` of each level and `python3 flow/ir_sum.py` |
 | SRAM power against the stated figures | 5.1 mW per check partition, 19.2 mW symbol | 6.35 mW (check), 21.52 mW (symbol), from the workload on the final netlists | e2f148f and c6b4982, `signoff run` |
 | Cells per level | about 24,000, 18,000, 12,000 | synthesized 67,354, 19,407, 5,689; finished 75,315 and 30,592 | e2f148f and c6b4982, `signoff run`; 1d0bd25, `runs/synthesis.rst` |
 | Pair-minimum stage slack at SS | at least 350 ps | 394.3 ps (input tree), 470.5 ps (output tree) | acce1e8, `runs/placement.rst` |
@@ -74,7 +75,7 @@ SRAM timing and power rest on typical-only views and are estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 (check's run), 27 of 30 and 18 of 20 (symbol's run) | e98877d RTL, `signoff run` of each partition, `runs/mutants.rst` |
 | Four-state reset simulation | no unknown control output after reset | 5 scenarios pass | e98877d, `make four_state` |
 | Scan | full scan, chains at every level | 8 chains a level; shift passes through every chain of every level's final netlist, the top flat through the partitions (1,097 to 1,098, 374 to 375 and 4,937 to 4,943 flops a chain); with the top's flops at the chain tails it passes again (39,510 flops) | 0a94280, facd7e2 and c5db6d2, `make scan_shift` |
-| Clock-pin slew at TT | at most 60 ps | top: worst 17.8 ps (120 ps on 229 pins before the clock fixes); partitions within it | 4f5008e and 0a94280, `signoff run` |
+| Clock-pin slew at TT | at most 60 ps | 20.7 ps (check), 19.6 ps (symbol), 17.9 ps (top) | e2f148f and c6b4982, `signoff run` |
 | Routing | no router marker | 0 (check), 2 Lef58EolKeepOut on M4 (symbol), 0 at the top (router, on the third build's views) | e2f148f and c6b4982, `signoff run`; the top's route stage report |
 | DRC, LVS, antenna | clean | both partitions clean (DRC on the deck's sampled windows, no class beyond a stock block's; LVS by connectivity, as ASAP7 has no deck; no antenna rules); top LVS passes, top DRC not run to its end | e2f148f, c6b4982 and 4f5008e, `signoff run` |
 
