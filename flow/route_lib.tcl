@@ -63,6 +63,57 @@ proc routed_marker_nets {report} {
   return $nets
 }
 
+# DETAILED ROUTE ON A ROUTED DATABASE
+# The router's pass over a routed partition can stop with DRT-1231 (a pin without access point) on a
+# net that the ECO did not touch: on the check partition's third build it stopped twice at the scan
+# enable pin of an unchanged flop, whose pin access had reported every pin accessible. On that error the
+# wires of every signal net on the named cell are destroyed, so that the router takes them from their
+# global routes too, and the route runs again, at most `attempts` times. Any other error, or a message
+# that names no cell of the design, stops the stage. Returns the names of the nets routed again so.
+proc detailed_route_retrying {attempts args} {
+  set rerouted {}
+  for {set attempt 1} {1} {incr attempt} {
+    # The error itself reads only DRT-1231, so the router's output is kept to find the pin.
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message options]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return $rerouted
+    }
+    if {$message ne "DRT-1231"} {
+      return -options $options $message
+    }
+    if {![regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+      error "detailed_route_retrying: DRT-1231 without a pin named in the router's output"
+    }
+    if {$attempt >= $attempts} {
+      error "detailed_route_retrying: still DRT-1231 after $attempts attempts: $message"
+    }
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [[block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [[block] findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "detailed_route_retrying: the cell of pin $pin is not in the design"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      if {[$net getName] ni $rerouted} {
+        lappend rerouted [$net getName]
+      }
+    }
+    puts "detailed_route_retrying: attempt $attempt stopped at $pin; wires of [llength $rerouted] nets destroyed"
+  }
+}
+
 # WIRE PARASITICS AFTER THE TREE
 # The platform's layer values were fitted on smaller designs. On the symbol partition's second build,
 # the kit's RCX rules gave 14 to 18% more wire capacitance than the global-route estimate on its 11,128

@@ -11,9 +11,10 @@ read_platform
 read_db $eco_dir/$from.odb
 set_thread_count 8
 
-detailed_route -output_drc $eco_dir/reports/$to.drc.rpt -droute_end_iter 64 -verbose 1
+set retried [detailed_route_retrying 3 -output_drc $eco_dir/reports/$to.drc.rpt -droute_end_iter 64 -verbose 1]
 check_antennas -report_file $eco_dir/reports/$to.antenna.rpt
 write_db $eco_dir/$to.odb
 set stream [open $eco_dir/reports/late_eco.rpt a]
 puts $stream "detailed route to $to.odb: [regexp -all -line {^\s*violation type:} [exec cat $eco_dir/reports/$to.drc.rpt]] violations"
+puts $stream "nets routed again after DRT-1231: [llength $retried]"
 close $stream

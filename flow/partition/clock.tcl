@@ -26,11 +26,13 @@ repair_design
 
 # CLOCK TREE
 # Macro clock pins join the register tree after the build. On a macro tree of their own they were
-# clocked well ahead of the flops around them.
+# clocked well ahead of the flops around them. Each macro's buffer drives its two clock pins (25 fF
+# each) and a short wire, so it is a BUFx6f: on the check partition's third build a BUFx12 there, beside
+# a FIFO macro 3 um below the north edge, was the worst static IR drop (0.772% against 0.75%).
 set macro_clock_pins [detach_macro_clock_pins]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
   -repair_clock_nets
-attach_macro_clock_pins $macro_clock_pins BUFx12_ASAP7_75t_L
+attach_macro_clock_pins $macro_clock_pins BUFx6f_ASAP7_75t_L
 
 # CLOCK PIN BUFFER
 # The tree hangs on one buffer beside the clock pin, so the port sees one input and a short wire. With

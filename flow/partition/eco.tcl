@@ -104,8 +104,11 @@ puts $stream "repair: [expr {[llength [[block] getInsts]] - [dict size $cells]}]
 close $stream
 if {[dict size $changed] > 0} {
   set_thread_count $route_thread_count
-  detailed_route -output_drc [report_file $level eco_drc.rpt] -droute_end_iter 64 -verbose 1
+  set retried [detailed_route_retrying 3 -output_drc [report_file $level eco_drc.rpt] -droute_end_iter 64 -verbose 1]
   set_thread_count $thread_count
+  set stream [open $file a]
+  puts $stream "nets routed again after DRT-1231: [llength $retried]"
+  close $stream
 }
 check_antennas -report_file [report_file $level eco_antenna.rpt]
 
