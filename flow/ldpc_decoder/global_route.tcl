@@ -17,7 +17,9 @@ unset_case_analysis [get_ports scan_en]
 # Both corners loaded give axi_clk the slow latency up to its gate at the fast corner too, so the fast
 # hold check into the AXI registers is left to the stage's timing target.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks axi_clk]
-set_platform_rc
+# Repair sees the signal layers' capacitance raised as in the partitions' flow: the top's sign-off found
+# 14 pins over the slew limit (up to 337 ps) where this stage's repair had seen at most 289 ps.
+set_repair_rc
 set_wire_rc -clock -layer M5
 set_repair_cells
 
@@ -35,8 +37,10 @@ report_corner_slack $file
 
 # REPAIR AFTER GLOBAL ROUTE
 global_route -start_incremental
-repair_design
+bar_delay_cells
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
+allow_hold_cells
 repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file $level congestion_repair.rpt]

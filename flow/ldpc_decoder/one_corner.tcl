@@ -14,7 +14,7 @@ read_db [stage_file $level global_route]
 set ::clock_tree_built 1
 read_repair_constraints $sdc
 unset_case_analysis [get_ports scan_en]
-set_platform_rc
+set_repair_rc
 set_wire_rc -clock -layer M5
 set_repair_cells
 
@@ -36,7 +36,9 @@ report_checks -path_delay max -digits 1 > [report_file $level global_route.$corn
 # session left hold from clk to axi_clk out, and it read setup from dec_ready 16 ps better than this
 # one, because the port delays count from a register's clock arrival.
 global_route -start_incremental
+bar_delay_cells
 repair_timing -setup -repair_tns 100
+allow_hold_cells
 repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental
