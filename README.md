@@ -102,9 +102,9 @@ It lints the RTL, runs the testbench, its coverage and its mutants through
 `signoff` and the four-state reset simulation. Beside these it takes
 `check_partition` through synthesis and placement, runs `signoff run --early`
 on every level, checks the placed design against the floorplan and scan targets and the
-check-node floorplan against its utilization and outline. It took 32.3
-minutes on 8 threads in a clean clone of 2d239c7, on a machine that was
-running the symbol partition's sign-off beside it. Other targets:
+check-node floorplan against its utilization and outline. CI's run of
+f22b89b took 1,059 s (17.7 minutes) with `.ci/run` from an empty checkout.
+Other targets:
 
 | Target | What it does |
 |---|---|
