@@ -33,12 +33,87 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 set violators [regexp -all -line {VIOLATED} [exec cat [report_file $level route.electrical.rpt]]]
 
-# Nets that the detailed router left with a marker are routed again from their global routes. On both
-# builds of the symbol partition one Lef58EolKeepOut marker between two read-data nets outlived all 64
-# iterations of the router and the ECO stage's routing of other nets.
+# Nets that the detailed router left with a marker are routed again from their global routes, with every
+# net that has a pin or an M1 to M7 guide within 0.5 um of a marker. On three builds of the symbol
+# partition Lef58EolKeepOut markers at one register file's read-data pins outlived all 64 iterations of
+# the router, and on the third the ECO stage's routing of the marker's own four nets left both.
+proc marker_boxes {report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set markers [regexp -all -line {^\s*violation type:} $text]
+  set boxes {}
+  foreach {line x1 y1 x2 y2 layer} [regexp -all -inline -line \
+      {^\s*bbox = \(\s*(\S+),\s*(\S+)\s*\) - \(\s*(\S+),\s*(\S+)\s*\) on Layer (\S+)\s*$} $text] {
+    lappend boxes [list $x1 $y1 $x2 $y2 $layer]
+  }
+  if {[llength $boxes] != $markers} {
+    error "marker_boxes: $markers markers but [llength $boxes] boxes in $report"
+  }
+  return $boxes
+}
+
+proc nets_near_markers {report margin} {
+  set windows {}
+  foreach box [marker_boxes $report] {
+    lassign $box x1 y1 x2 y2
+    lappend windows [list [expr {[ord::microns_to_dbu $x1] - [ord::microns_to_dbu $margin]}] \
+      [expr {[ord::microns_to_dbu $y1] - [ord::microns_to_dbu $margin]}] \
+      [expr {[ord::microns_to_dbu $x2] + [ord::microns_to_dbu $margin]}] \
+      [expr {[ord::microns_to_dbu $y2] + [ord::microns_to_dbu $margin]}]]
+  }
+  set nets {}
+  if {[llength $windows] == 0} {
+    return $nets
+  }
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set near 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      foreach window $windows {
+        lassign $window wx1 wy1 wx2 wy2
+        if {[$box xMin] <= $wx2 && [$box xMax] >= $wx1 && [$box yMin] <= $wy2 && [$box yMax] >= $wy1} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        break
+      }
+    }
+    if {!$near} {
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        foreach window $windows {
+          lassign $window wx1 wy1 wx2 wy2
+          if {[$box xMin] <= $wx2 && [$box xMax] >= $wx1 && [$box yMin] <= $wy2 && [$box yMax] >= $wy1} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          break
+        }
+      }
+    }
+    if {$near} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 set marker_nets [routed_marker_nets [report_file $level route_drc.rpt]]
+foreach net [nets_near_markers [report_file $level route_drc.rpt] 0.5] {
+  if {$net ni $marker_nets} {
+    lappend marker_nets $net
+  }
+}
 set stream [open $file a]
-puts $stream "nets with router markers: [llength $marker_nets]"
+puts $stream "nets at router markers, with their neighbours: [llength $marker_nets]"
 close $stream
 if {$setup_slack >= 5.0 && $hold_slack >= 6.0 && $violators == 0 && [llength $marker_nets] == 0} {
   set stream [open $file a]
@@ -105,8 +180,27 @@ close $stream
 if {[dict size $changed] > 0} {
   set_thread_count $route_thread_count
   set retried [detailed_route_retrying 3 -output_drc [report_file $level eco_drc.rpt] -droute_end_iter 64 -verbose 1]
+  # Markers that outlive the route take their neighbours within 1 um, then 2 um, to a route of their own.
+  foreach margin {1.0 2.0} {
+    set near [nets_near_markers [report_file $level eco_drc.rpt] $margin]
+    if {[llength $near] == 0} {
+      break
+    }
+    foreach net $near {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    set stream [open $file a]
+    puts $stream "markers left: [llength [marker_boxes [report_file $level eco_drc.rpt]]]; [llength $near] nets within $margin um routed again"
+    close $stream
+    lappend retried {*}[detailed_route_retrying 3 -output_drc [report_file $level eco_drc.rpt] -droute_end_iter 64 \
+      -verbose 1]
+  }
   set_thread_count $thread_count
   set stream [open $file a]
+  puts $stream "markers left after the ECO route: [llength [marker_boxes [report_file $level eco_drc.rpt]]]"
   puts $stream "nets routed again after DRT-1231: [llength $retried]"
   close $stream
 }
