@@ -5,8 +5,9 @@ set route_thread_count 8
 
 # The router's ECO pass on this partition stopped with DRT-1231 (no access point for the scan enable
 # pin of an unchanged flop, 40 um from the nearest new cell), after its pin access had reported every
-# pin accessible. On that error the stage keeps the routed database unrepaired and says so in its
-# report; any other error stops the stage.
+# pin accessible. The shared stage routes again with that cell's wires destroyed; should the error
+# outlive three attempts, the stage keeps the routed database unrepaired and says so in its report.
+# Any other error stops the stage.
 if {[catch {source flow/partition/eco.tcl} message options]} {
   if {![string match *DRT-1231* $message]} {
     error $message [dict get $options -errorinfo]
