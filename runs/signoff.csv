@@ -13,15 +13,15 @@ check_partition,synth_cells,67354
 check_partition,timed_endpoints,36664
 check_partition,wire_length_um,404341
 symbol_partition,bench_throughput_mbps,3846
-symbol_partition,cell_area_um2,3508.91
+symbol_partition,cell_area_um2,3499.64
 symbol_partition,core_area_um2,15135.9
 symbol_partition,die_area_um2,15725.6
 symbol_partition,excepted_endpoints,0
 symbol_partition,exceptions,2
-symbol_partition,hold_slack_ns,0.010598
+symbol_partition,hold_slack_ns,0.010161
 symbol_partition,period_ns,1
-symbol_partition,power_mw,41.2636
-symbol_partition,setup_slack_ns,0.02329
+symbol_partition,power_mw,41.1735
+symbol_partition,setup_slack_ns,0.019553
 symbol_partition,synth_cells,19407
 symbol_partition,timed_endpoints,15840
-symbol_partition,wire_length_um,449353
+symbol_partition,wire_length_um,447510
