@@ -1,17 +1,17 @@
 name,figure,value
 check_partition,bench_throughput_mbps,3846
-check_partition,cell_area_um2,9833.77
+check_partition,cell_area_um2,9755.43
 check_partition,core_area_um2,19153.7
 check_partition,die_area_um2,19793.2
 check_partition,excepted_endpoints,0
 check_partition,exceptions,2
-check_partition,hold_slack_ns,0.00439
+check_partition,hold_slack_ns,0.00314
 check_partition,period_ns,1
-check_partition,power_mw,35.7241
-check_partition,setup_slack_ns,0.027562
+check_partition,power_mw,36.036
+check_partition,setup_slack_ns,0.040087
 check_partition,synth_cells,67354
 check_partition,timed_endpoints,36664
-check_partition,wire_length_um,404341
+check_partition,wire_length_um,407263
 symbol_partition,bench_throughput_mbps,3846
 symbol_partition,cell_area_um2,3499.64
 symbol_partition,core_area_um2,15135.9
