@@ -101,6 +101,7 @@ PREVIOUS_finish := eco.odb
 # Scripts that a stage starts in sessions of their own
 SESSIONS_eco := flow/partition/extract.tcl flow/partition/eco_check.tcl
 SESSIONS_ldpc_decoder_global_route := flow/ldpc_decoder/one_corner.tcl
+SESSIONS_ldpc_decoder_eco := flow/partition/extract.tcl
 
 stage_inputs = build/$(1)/$(PREVIOUS_$(2)) $(wildcard flow/lib.tcl flow/scan.tcl flow/route_lib.tcl flow/pins/* flow/$(1)/setup.tcl flow/$(1)/lib.tcl flow/partition/$(2).tcl) \
 	flow/$(1)/$(2).tcl $(wildcard constraints/$(1).*.sdc) $(VIEWS) \

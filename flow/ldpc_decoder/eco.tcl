@@ -1,12 +1,114 @@
 source flow/lib.tcl
 source flow/route_lib.tcl
+source flow/ldpc_decoder/lib.tcl
+set corners {fast}
 source flow/ldpc_decoder/setup.tcl
 
+# HOLD REPAIR ON THE ROUTED TOP
+# The routed wires are extracted with the kit's rules, and hold is repaired on them at the fast corner
+# alone, as sign-off times it, with shift mode's budgets at the AXI inputs added to the func SDC
+# (add_shift_axi_hold_budgets). On the fourth build's views the top's sign-off missed hold by 1.0 ps
+# in shift at FF, from s_axi_rready to u_axi_registers.read_response, where the global-route sessions
+# had not timed those registers in shift mode. Cells that repair leaves unchanged keep their place and
+# wires; the nets of new and moved cells are routed again.
+set spef build/$level/route.spef
+set file [report_file $level eco.rpt]
+exec -ignorestderr env LEVEL=$level STAGE=route SPEF=$spef openroad -no_init -no_splash -exit \
+  -threads $thread_count -log build/$level/logs/eco.route_extract.log flow/partition/extract.tcl > /dev/null
+
 read_platform
+read_corners $corners
+read_partition_views $corners
+if {[llength $timed_partitions] != [llength $partitions]} {
+  error "repair needs the partitions' timing views, and only '$timed_partitions' have one for $corners"
+}
 read_db [stage_file $level route]
+set ::clock_tree_built 1
+read_spef $spef
+read_repair_constraints $sdc
+unset_case_analysis [get_ports scan_en]
+add_shift_axi_hold_budgets
+set_repair_rc
+set_wire_rc -clock -layer M5
+set_repair_cells
+
+set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+set stream [open $file w]
+puts $stream "routed, extracted, FF alone, with the shift budgets at the AXI inputs"
+puts $stream [format "fast min worst_slack_ps %.1f" $hold_slack]
+close $stream
+report_checks -path_delay min -digits 1 > [report_file $level eco.fast.before.rpt]
+
+# The stage repairs where the routed top keeps less than 5 ps of hold at FF.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+if {$hold_slack < 5.0} {
+  set cells {}
+  foreach inst [[block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  allow_hold_cells
+  repair_timing -hold -hold_margin 10
+
+  # Only new and resized cells move in legalization.
+  set locked {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set changed [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [dict values $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file [report_file $level congestion_eco.rpt]
+  set stream [open $file a]
+  puts $stream "repair: [expr {[llength [[block] getInsts]] - [dict size $cells]}] cells added, [dict size $changed] nets routed again"
+  puts $stream [format "after repair, the new nets estimated: fast min worst_slack_ps %.1f" \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+  close $stream
+  # The route stage's settings: eight threads, at most sixteen passes
+  set_thread_count 8
+  set retried [detailed_route_retrying 3 -output_drc [report_file $level eco_drc.rpt] -droute_end_iter 16 -verbose 1]
+  set_thread_count $thread_count
+  set stream [open $file a]
+  puts $stream "router markers after the ECO route: [regexp -all -line {^\s*violation type:} [exec cat [report_file $level eco_drc.rpt]]]"
+  puts $stream "nets routed again after DRT-1231: [llength $retried]"
+  close $stream
+  check_antennas -report_file [report_file $level eco_antenna.rpt]
+} else {
+  set stream [open $file a]
+  puts $stream "repair: none needed"
+  close $stream
+}
 
 # POWER GRID
 # The floorplan draws the grid after tapcell has cut the rows at the macros. The stage proves that no
 # followpin or strap on M1 to M3 crosses a staging macro or a partition.
 check_grid_clear_of_macros
 save_stage $level eco
+puts [exec cat $file]

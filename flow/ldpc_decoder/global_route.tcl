@@ -65,8 +65,7 @@ report_placed_level $level global_route
 # ONE CORNER A SESSION
 # Paths into the AXI registers and from the ports need a session with one corner loaded, as sign-off
 # has. Each corner in turn repairs setup and hold on the saved database, which it routes again.
-# The fast corner then repairs hold in shift mode, in a session of its own.
-foreach {corner mode} {slow func fast func fast shift} {
-  exec env REPAIR_CORNER=$corner REPAIR_MODE=$mode openroad -no_init -no_splash -exit -threads $thread_count \
-    -log build/$level/logs/global_route_$corner.$mode.log flow/ldpc_decoder/one_corner.tcl > /dev/null
+foreach corner {slow fast} {
+  exec env REPAIR_CORNER=$corner openroad -no_init -no_splash -exit -threads $thread_count \
+    -log build/$level/logs/global_route_$corner.log flow/ldpc_decoder/one_corner.tcl > /dev/null
 }

@@ -189,3 +189,15 @@ proc stream_gds {level {folder ""} {extra_lefs {}} {extra_gds {}}} {
     >& $folder/logs/stream.log
   puts "streamed $folder/finish.gds"
 }
+
+# SHIFT-MODE HOLD AT THE AXI INPUTS
+# Shift holds the enable high, which opens the AXI divider's clock gate, so the AXI registers run on clk
+# 21 ps after clk's mean arrival, and the shift SDC counts the AXI inputs' budgets from that mean. With
+# the gate's SE held at 1 OpenSTA passes no clock edge through it, so a shift-mode session leaves those
+# registers untimed (it read +15.1 ps on the fourth build's top, whose sign-off found -1.0 ps from
+# s_axi_rready). A func session sees the same registers on axi_clk through the same gate: a minimum
+# input delay from clk's mean arrival, added beside the func budget, gives hold repair shift's check.
+# Call it in a session of one corner, after the func SDC.
+proc add_shift_axi_hold_budgets {} {
+  set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay [get_ports s_axi_* -filter "direction == input"]
+}
