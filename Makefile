@@ -174,6 +174,14 @@ check_partition_eco: $(ECO_OUT)/finish.odb
 # late_eco.tcl makes, so that they read and write the ECO's folder. Repair, where it is needed, ends
 # in a second detailed route.
 ECO_SESSION = openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+# Detailed route of the ECO from FROM.odb to TO.odb, at most three sessions: one that stops with DRT-1231
+# names its cell in TO.destroy, whose wires the next session destroys first.
+eco_route = rm -f $(ECO_OUT)/reports/$(2).destroy; \
+	for attempt in 1 2 3; do \
+		if ECO_DIR=$(ECO_OUT) FROM=$(1) TO=$(2) $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.$(2).$$attempt.log \
+			flow/check_partition/late_eco_route.tcl; then break; fi; \
+		if [ $$attempt = 3 ] || [ ! -f $(ECO_OUT)/reports/$(2).destroy ]; then exit 1; fi; \
+	done
 ECO_IN_ROOT = cd $(ECO_OUT)/root && env LEVEL=check_partition
 
 $(ECO_OUT)/finish.odb: $(ECO_FROZEN_DIR)/finish.odb $(ECO_FROZEN_DIR)/synth.v $(ECO_OUT)/synth.v \
@@ -186,14 +194,12 @@ $(ECO_OUT)/finish.odb: $(ECO_FROZEN_DIR)/finish.odb $(ECO_FROZEN_DIR)/synth.v $(
 		--out $(ECO_OUT)/patch.json
 	FROZEN_DIR=$(ECO_FROZEN_DIR) ECO_DIR=$(ECO_OUT) $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.log \
 		flow/check_partition/late_eco.tcl
-	ECO_DIR=$(ECO_OUT) FROM=placed TO=route $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.route.log \
-		flow/check_partition/late_eco_route.tcl
+	$(call eco_route,placed,route)
 	$(ECO_IN_ROOT) STAGE=route SPEF=build/check_partition/route.spef $(ECO_SESSION) \
 		-log build/check_partition/logs/late_eco.extract.log flow/partition/extract.tcl
 	ECO_DIR=$(ECO_OUT) $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.repair.log flow/check_partition/late_eco_repair.tcl
 	if [ -f $(ECO_OUT)/repaired.odb ]; then \
-		ECO_DIR=$(ECO_OUT) FROM=repaired TO=eco $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.repair_route.log \
-			flow/check_partition/late_eco_route.tcl; \
+		$(call eco_route,repaired,eco); \
 	fi
 	$(ECO_IN_ROOT) STAGE=eco SPEF=build/check_partition/eco.spef $(ECO_SESSION) \
 		-log build/check_partition/logs/late_eco.extract_eco.log flow/partition/extract.tcl
