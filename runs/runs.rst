@@ -68,6 +68,21 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-23  e2f148f  ldpc_decoder      gl. route   +9.6   0     +14.7  0              on the third build's views
 12-23  e2f148f  ldpc_decoder      route                                     0    on the third build's views
 12-23  e2f148f  ldpc_decoder      sign-off    +24.0  0     +1.2   0         0    FAIL: 14 slew pins; DRC not run; 7,971 cells
+12-23  74c7273  check_partition   gl. route   +15.0  0     +14.2  0              fourth build, from a clean build/
+12-23  74c7273  symbol_partition  gl. route   +8.5   0     +14.0  0              fourth build, from a clean build/
+12-23  74c7273  check_partition   route       +46.1  0     -3.3             0    extracted in the ECO stage; 28 min on 8 threads
+12-23  74c7273  symbol_partition  route       +5.7   0     +9.0             0    extracted; 10 slew or cap pins; 34 min on 6 threads
+12-23  74c7273  check_partition   eco         +46.8  0     +3.1             0    11 cells added, 22 nets routed again
+12-23  74c7273  symbol_partition  eco         +19.6  0     +10.2            0    10 cells added, 38 nets routed again
+12-23  74c7273  check_partition   sign-off    +40.1  0     +3.1   0         0    SIGNOFF PASS; IR 0.697%; 9,755 um2 (75,381)
+12-23  74c7273  symbol_partition  sign-off    +19.6  0     +10.2  0         0    SIGNOFF PASS; IR 0.636%; 3,500 um2 (30,549)
+12-23  fadfbb3  ldpc_decoder      gl. route   +0.4   0     +14.8  0              fourth build's views, scaled capacitance
+12-23  fadfbb3  ldpc_decoder      sign-off    +24.6  0     -1.0   0              partial, stopped: hold in shift at FF; no slew miss
+12-24  87822ba  ldpc_decoder      gl. route   +0.4   0     +14.8  0              FF session -14.1 ps before repair (shift AXI budgets)
+12-24  87822ba  ldpc_decoder      route                                     0    12 min on 8 threads
+12-24  87822ba  ldpc_decoder      eco                       +4.7             0    extracted, FF alone; 2 hold cells, 4 nets again
+12-24  87822ba  ldpc_decoder      sign-off    +34.7  0     +10.4  0         0    all pass; FAIL on 2 stale pending rows; 8,029 cells
+12-24  87822ba  all, flat         sign-off    -20.8  -41   +0.8                  60 symbol input budgets broken at FF
 =====  =======  ================  ==========  =====  ====  =====  ========  ===  ==================================
 
 Records: ``synthesis.rst`` (cell counts and the list depth), ``placement.rst``

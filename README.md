@@ -12,29 +12,34 @@ macros in all.
 <img src="runs/check_partition_route.png" width="150" alt="Routed check-node partition">
 <img src="runs/symbol_partition_route.png" width="135" alt="Routed symbol partition">
 
-The design is **not signed off**. The partitions' third build (scripts of
-c6b4982, the check partition's ECO stage e2f148f) passes setup, hold, slew
-and capacitance at both partitions: +27.6 / +4.4 ps (check) and +23.3 /
-+10.6 ps (symbol). The check partition's sign-off run misses only its static
-IR drop (0.772% against 0.75%), and the symbol partition's ends OPEN on two
-router markers at one register file's pins (`runs/partition_third_build.rst`).
-The top, rebuilt on these views (e2f148f), passes every sign-off group run on
-it but electrical (14 pins up to 0.337 ns against 0.32 ns of slew): setup
-+24.0 ps, hold +1.2 ps (shift, FF), no router marker, LVS and IR drop. DRC
-and flat timing have not been run on that layout. Each open item stands in
-`signoff/pending`, among them the check-node partition's size, 2.8 times the
-plan (see `runs/synthesis.rst`).
+Both partitions are **signed off**: their fourth build (scripts of 74c7273,
+`runs/fourth_build.rst`) ends SIGNOFF PASS, check-node partition +40.1 /
++3.1 ps of setup and hold, symbol partition +19.6 / +10.2 ps, with no router
+marker, clean DRC and LVS, and static IR drop of 0.697% and 0.636% against
+0.75%. The top on their views (87822ba) passed every check of a
+whole sign-off run: setup +34.7 ps, hold +10.4 ps, DRC on 256 of its 1,280
+windows, LVS, IR drop 1.416% / 1.558%, both levels PASS. That run still ended
+FAIL, on two pending rows for DRC and levels that it had read at its start
+and that nothing failed under any more; the rows are gone and the run is
+being repeated (`runs/fourth_build.rst`). Flat timing across the levels still misses: setup -20.8 ps at
+SS on the top's input ports, and 60 of the symbol partition's input hold
+budgets at FF by up to 9.0 ps. Each open item stands in `signoff/pending`,
+among them the check-node partition's size, 2.8 times the plan (see
+`runs/synthesis.rst`).
 
 The late change (PAIR_OFFSET on the pair minimum of each merge tree) is an
 ECO on the frozen check-node partition. Its RTL, model, bench and
 specification changes are patches in `eco/`, which `make eco-tree` applies to
 a copy in `build/eco/tree`; `make check_partition_eco` patches a copy of the
 frozen database, and `signoff/check_partition_eco.toml` signs it off to the
-same limits. On the rebuilt frozen partition the patch adds 6,083 cells and
-removes 3,468, and the placed netlist is proved equal to the patched RTL's
-netlist, but its detailed route stops with DRT-1231 at an unchanged flop's
-scan-enable pin, where the frozen partition's own ECO stage stopped too
-(`runs/late_eco.rst`).
+same limits. On the frozen partition the patch adds 6,083 cells and removes
+3,467, and the placed netlist is proved equal to the patched RTL's netlist,
+but its detailed route has not yet finished: it stops with DRT-1231 at an
+unchanged flop's pin (`runs/late_eco.rst`).
+On the fourth build the route stopped with DRT-1231 at pair_partial_q[13]/SI;
+a second attempt in the same session got past the pin but stalled near 5,700
+markers after ten passes and was stopped. Each attempt now has a session of
+its own.
 
 The RTL is frozen at commit e98877d. Later RTL changes need a reason from a
 report, a review or a failing test. The outlines that the utilization targets
@@ -55,29 +60,29 @@ SRAM timing and power rest on typical-only views and are estimates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Sign-off setup slack at SS, func, extracted | not negative | +27.6 ps (check), +23.3 ps (symbol), +24.0 ps (top, timed with the partitions' views) | e2f148f and c6b4982, `signoff run` of each level (the top's without DRC), `runs/partition_third_build.rst` |
-| Sign-off hold slack, worst corner | not negative | +4.4 ps (check, FF), +10.6 ps (symbol, FF), +1.2 ps (top, shift at FF) | e2f148f and c6b4982, `signoff run` |
-| Shift mode setup at SS (100 MHz) | not negative | +3.63 ns (check), +3.63 ns (symbol) | e2f148f and c6b4982, `signoff run` |
-| Slew and capacitance limits | none over | none over at either partition; 14 pins over 0.32 ns at the top (worst 0.337 ns) | e2f148f and c6b4982, `signoff run` |
-| Partition port budgets, flat with extracted parasitics | held at every partition pin | on the first build (partitions 0a94280, top facd7e2), both modes: 2 pins broken at SS and 745 at FF; flat setup -66.9 ps, hold -11.3 ps at SS and -21.1 ps at FF, where the north partitions were clocked 67 ps later than their views said (`runs/flat_timing_signoff.rst`); not run since | de2c574, `make flat_timing` |
-| Skew at port registers | within 5% of the period or 30 ps of the mean | 8.7 ps (check), 15.1 ps (symbol), within the limit at the top (facd7e2) | e2f148f and c6b4982, `signoff run` |
+| Sign-off setup slack at SS, func, extracted | not negative | +40.1 ps (check), +19.6 ps (symbol), +34.7 ps (top, timed with the partitions' views) | 74c7273 (partitions) and 87822ba (top), `signoff run` of each level, `runs/fourth_build.rst` |
+| Sign-off hold slack, worst corner | not negative | +3.1 ps (check, FF), +10.2 ps (symbol, FF), +10.4 ps (FF, func and shift) (top) | 74c7273 and 87822ba, `signoff run` |
+| Shift mode setup at SS (100 MHz) | not negative | +3.64 ns (check), +3.63 ns (symbol) | 74c7273, `signoff run` |
+| Slew and capacitance limits | none over | none over at any level | 74c7273 and 87822ba, `signoff run` |
+| Partition port budgets, flat with extracted parasitics | held at every partition pin | 60 inputs of the symbol partition broken at FF in each mode (by up to 9.0 ps), none at SS; flat setup -20.8 ps at SS (top input ports, whose budgets count from the mean over every register when flat), hold +0.8 ps at FF | 74c7273 and 87822ba, `flow/flat_timing.py` on the sign-off outputs, `runs/fourth_build.rst` |
+| Skew at port registers | within 5% of the period or 30 ps of the mean | 8.6 ps (check), 18.3 ps (symbol), 18.9 ps (top) | 74c7273 and 87822ba, `signoff run` |
 | Throughput, three-iteration codewords | at least 3,500 Mb/s | 3,846 Mb/s (1,065 cycles a codeword) | e98877d, bench run `workload` |
 | Cycles per iteration | at most 300 | held by an RTL assertion in every bench run | e98877d, `make bench` |
-| Check-node utilization and outline | 54%, 2:1, pin edge long | 54.6% at the floorplan (58.2% finished, by sign-off), 2.001:1, pins east | 0a94280, `make targets`; e2f148f, `signoff run` |
-| Symbol utilization and outline | 48%, 1:2 | 48.9% at the floorplan (53.8% finished, by sign-off), 1:1.998 | 0a94280, `make targets`; c6b4982, `signoff run` |
-| Top channels | at most 12 um | 11.988 um beside the symbol partition; the free area above it is 109.8 um wide | 0a94280, `make targets` on the clocked top |
-| SLVT share of cells | at most 25% per level | 0.5% (check), 0.6% (symbol), 0.8% (top) | e2f148f and c6b4982, the finish stage's report; 0a94280, `make targets` |
-| Static IR drop per rail | 3% (0.75% per partition, 2.25% top) | 0.772% (check, over its share), 0.618% (symbol), 1.419% (VDD) and 1.561% (VSS) at the top; summed 2.191% (VDD) and 2.203% (VSS) | e2f148f and c6b4982, `signoff run` of each level and `python3 flow/ir_sum.py` |
-| SRAM power against the stated figures | 5.1 mW per check partition, 19.2 mW symbol | 6.35 mW (check), 21.52 mW (symbol), from the workload on the final netlists | e2f148f and c6b4982, `signoff run` |
-| Cells per level | about 24,000, 18,000, 12,000 | synthesized 67,354, 19,407, 5,689; finished 75,315 and 30,592 | e2f148f and c6b4982, `signoff run`; 1d0bd25, `runs/synthesis.rst` |
+| Check-node utilization and outline | 54%, 2:1, pin edge long | 54.6% at the floorplan (58.3% finished), 2.001:1, pins east | 74c7273, `make targets` |
+| Symbol utilization and outline | 48%, 1:2 | 48.9% at the floorplan (53.7% finished), 1:1.998 | 74c7273, `make targets` |
+| Top channels | at most 12 um | 11.988 um beside the symbol partition; the free area above it is 109.8 um wide | 87822ba, `make targets` |
+| SLVT share of cells | at most 25% per level | 0.5% (check), 0.5% (symbol), 0.8% (top) | 74c7273 and 87822ba, `make targets` |
+| Static IR drop per rail | 3% (0.75% per partition, 2.25% top) | 0.697% (check), 0.636% (symbol), 1.416% (VDD) and 1.558% (VSS) at the top; summed 2.113% (VDD) and 2.250% (VSS) | 74c7273 and 87822ba, `signoff run` of each level and `python3 flow/ir_sum.py` |
+| SRAM power against the stated figures | 5.1 mW per check partition, 19.2 mW symbol | 6.35 mW (check), 21.52 mW (symbol), from the workload on the final netlists | 74c7273, `signoff run` |
+| Cells per level | about 24,000, 18,000, 12,000 | synthesized 67,354, 19,407, 5,633; finished 75,381, 30,549 and 8,029 | 74c7273 and 87822ba, `signoff run`; 1d0bd25, `runs/synthesis.rst` |
 | Pair-minimum stage slack at SS | at least 350 ps | 394.3 ps (input tree), 470.5 ps (output tree) | acce1e8, `runs/placement.rst` |
 | Coverage | 90% of lines and branches | 100% and 100% | e98877d RTL, `signoff run` of each partition |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 (check's run), 27 of 30 and 18 of 20 (symbol's run) | e98877d RTL, `signoff run` of each partition, `runs/mutants.rst` |
 | Four-state reset simulation | no unknown control output after reset | 5 scenarios pass | e98877d, `make four_state` |
-| Scan | full scan, chains at every level | 8 chains a level; shift passes through every chain of every level's final netlist, the top flat through the partitions (1,097 to 1,098, 374 to 375 and 4,937 to 4,943 flops a chain); with the top's flops at the chain tails it passes again (39,510 flops) | 0a94280, facd7e2 and c5db6d2, `make scan_shift` |
-| Clock-pin slew at TT | at most 60 ps | 20.7 ps (check), 19.6 ps (symbol), 17.9 ps (top) | e2f148f and c6b4982, `signoff run` |
-| Routing | no router marker | 0 (check), 2 Lef58EolKeepOut on M4 (symbol), 0 at the top (router, on the third build's views) | e2f148f and c6b4982, `signoff run`; the top's route stage report |
-| DRC, LVS, antenna | clean | both partitions clean (DRC on the deck's sampled windows, no class beyond a stock block's; LVS by connectivity, as ASAP7 has no deck; no antenna rules); top LVS passes, top DRC not run to its end | e2f148f, c6b4982 and 4f5008e, `signoff run` |
+| Scan | full scan, chains at every level | 8 chains a level; shift passes through every chain of every level's final netlist, the top flat through the partitions (1,097 to 1,098, 374 to 375 and 4,937 to 4,943 flops a chain, 39,510 in all) | 74c7273 and 87822ba, `make scan_shift` |
+| Clock-pin slew at TT | at most 60 ps | 21.2 ps (check), 19.8 ps (symbol), 20.3 ps (top) | 74c7273 and 87822ba, `signoff run` |
+| Routing | no router marker | 0 at every level | 74c7273 and 87822ba, `signoff run` |
+| DRC, LVS, antenna | clean | clean at every level, the top on 256 of its 1,280 windows; LVS passes at every level (DRC on the deck's sampled windows, no class beyond a stock block's; LVS by connectivity, as ASAP7 has no deck; no antenna rules) | 74c7273 and 87822ba, `signoff run` |
 
 ## Documents
 
