@@ -64,9 +64,11 @@ Reading:
 - The check partition's worst IR drop is still a FIFO macro's clock buffer
   (``clkbuf_macro_u_fifo.g_slice[1].u_macro.u_macro``, 4.88 mV), now 0.697%.
 - Neither partition's route left a marker, and neither ECO route met
-  DRT-1231, so the retry has not yet been exercised on a real database; it
-  was tried on a stub router for a named pin, an unknown pin, another error
-  and a pin that never clears.
+  DRT-1231, so the partitions' retry was not exercised here. The late ECO's
+  route did exercise the same retry (``late_eco.rst``): it got past the pin,
+  but the second route in one session began from more markers than the first
+  and stalled, so the late ECO now starts a session for each attempt. The
+  partitions' and the top's ECO stages still retry in the same session.
 - The check partition's hold margin at FF (+3.1 ps) is below the ECO stage's
   own aim of 6 ps. Its repair at a margin of 10 ps on extracted wires added
   11 cells, and the repaired nets' new wires took the rest. Flat timing, not

@@ -177,3 +177,26 @@ This is the pin at which the frozen partition's own ECO stage stopped twice
 unchanged by either ECO, and pin access reported every pin accessible, so
 the router fails at this pin whenever it routes the frozen partition again
 from its routed wires. No finished ECO database exists yet.
+
+Detailed route on the fourth build's frozen database
+----------------------------------------------------
+
+The frozen check partition was built again (74c7273) and signed off, and
+``make check_partition_eco`` ran on it: the same patch (6,083 cells added,
+3,467 removed, 6,763 nets routed again, largest legalization move 9.2 um).
+The route's first attempt ran its first two passes to 13,958 and 4,755
+markers and stopped in the third::
+
+    [ERROR DRT-1231] Pin g_unit\[0\].u_unit.u_output_tree.pair_partial_q\[13\]$_DFF_P_/SI does not have access point
+
+This time the pin is a scan input, of a flop that the patch leaves as it
+was. The route's retry in the same session (``detailed_route_retrying``)
+destroyed the wires of that flop's five nets and routed again. It got past
+the pin, but its first pass ended with 18,365 markers, and the passes after
+it fell only slowly: 9,165, 8,316, 6,524, 6,088, 5,895, 5,862, 5,797, 5,747
+and 5,697. The run was stopped there after 80 minutes. A second route in one
+session does not start from the state that the first one started from, so
+each attempt now has a session of its own: the stopped attempt writes the
+flop to ``route.destroy`` and fails, and the next session destroys that
+flop's wires before it routes (``eco_route`` in the Makefile, at most three
+sessions).
