@@ -145,3 +145,21 @@ hold and 745 broken budgets (``flat_timing_signoff.rst``).
   symbol partition's 503 ps where it read 460 ps. The views come from an SDC
   without a driving cell, so their insertion delay starts from a sharp edge at
   the clock pin; the top's clock wire gives that pin a real slew.
+
+Next: the partitions' insertion delay
+-------------------------------------
+
+The top balances its tree against each view's insertion delay, the midpoint
+of the view's ``min_clock_tree_path`` and ``max_clock_tree_path``. For the
+symbol partition at SS these are 140.0 and 188.6 ps, a midpoint of 164.3 ps.
+Timed alone on its own database and SPEF, with its view constraints and a
+sharp edge at the clock port, the same partition's registers reach their mean
+clock arrival (the one the SDC helper measures) at 244.9 ps, and 253.7,
+260.8 and 266.4 ps for an input slew of 30, 60 and 90 ps; the check-node
+partition's at 273.8 ps from a sharp edge (a throwaway sta session on the
+finished databases, 00:01 of CPU). The midpoint of the two extreme branches
+lies well below the registers' mean, which fits the flat run's finding that
+the partitions' registers sit later than the top's balance assumes. Balancing
+against the partitions' measured mean, at the top's slew at their clock pins,
+is the next change to the top's tree; it moves the flat input budgets and the
+symbol partition's broken hold budgets the same way.
