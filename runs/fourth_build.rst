@@ -156,8 +156,8 @@ Timed alone on its own database and SPEF, with its view constraints and a
 sharp edge at the clock port, the same partition's registers reach their mean
 clock arrival (the one the SDC helper measures) at 244.9 ps, and 253.7,
 260.8 and 266.4 ps for an input slew of 30, 60 and 90 ps; the check-node
-partition's at 273.8 ps from a sharp edge (a throwaway sta session on the
-finished databases, 00:01 of CPU). The midpoint of the two extreme branches
+partition's at 273.8 ps from a sharp edge (an openroad session on the
+finished databases, not part of the flow). The midpoint of the two extreme branches
 lies well below the registers' mean, which fits the flat run's finding that
 the partitions' registers sit later than the top's balance assumes. Balancing
 against the partitions' measured mean, at the top's slew at their clock pins,
