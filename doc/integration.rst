@@ -36,8 +36,8 @@ Shift needs only ``scan_en``, which selects the scan input of every flop and
 opens every clock gate. No scan flop has a reset pin, so the resets play no
 part in shift. A bit shifted in appears at ``scan_out[k]`` after as many
 ``clk`` cycles as the chain has flops, inverted once for every flop and every
-inverter on the way. We read the lengths and inversion counts from the final
-netlist and check them with ``make scan_shift``, which simulates the shift
+inverter on the way. The lengths and inversion counts are read from the final
+netlist and checked with ``make scan_shift``, which simulates the shift
 through every chain of each level in Icarus, the top flat with the partitions'
 own netlists.
 

@@ -78,7 +78,7 @@ A group of one layer meets groups up to three slots away in the next, so an
 edge of such a pair has exactly 0 spare cycles at the largest delay of 87, as
 the schedule intends.
 
-We saw the checks fail on bad inputs:
+The checks were seen to fail on bad inputs:
 
 - ``--shifts`` with d[15] = 60 (residue 4) fails the shift check and the
   read-after-write check (64 cycles short at 87),
@@ -108,7 +108,7 @@ because the checks of a layer share no symbol. A codeword decodes in 0.03 to
 
 - The old message rebuilt from a record is compared with the message added
   from that record one iteration earlier, for every edge, and a difference
-  raises an error. It fired when we changed OFFSET between iterations.
+  raises an error. It fired when OFFSET was changed between iterations.
 - ``decode(..., pair_offset=True)`` applies the PAIR_OFFSET field as
   Q' = min(Q + PAIR_OFFSET, 63) ahead of min(S, Q'). It is off by default,
   because this revision leaves the field unread.
@@ -155,7 +155,7 @@ Eb/N0   0x08 (default)  0x00            0x10            0x48            0x88    
 4.2 dB  0.003 (3.33)    0.007 (3.40)    0.003 (3.52)    0.007 (3.43)    0.950 (7.84)    0.003 (3.29)    0.003 (3.26)
 ======  ==============  ==============  ==============  ==============  ==============  ==============  ==============
 
-- The default word (OFFSET 1, CLIP 31) is the best fixed-point setting we
+- The default word (OFFSET 1, CLIP 31) is the best fixed-point setting
   tried. It beats the exact decoder without offset and is slightly behind the
   exact decoder with the matching offset of 1 / 1.5.
 - OFFSET 0 and OFFSET 2 lose up to 0.1 dB.
@@ -213,5 +213,5 @@ resets     6          4.8 dB, 2 iterations each (0322 or 0422), default CONFIG
 
 ``python3 -m model.gen_cases --check`` reads the files back, decodes the LLR
 lines again with their configuration and compares the decisions and status.
-It failed when we changed one status line. Writing the cases takes 15 s and
+It failed when one status line was changed. Writing the cases takes 15 s and
 checking them 8 s. The code check takes 4 s, most of it the label search.

@@ -81,6 +81,7 @@ Reading:
 Top
 ---
 
+Run: ``make ldpc_decoder-finish`` and then ``signoff run`` as below.
 On these views, ``make ldpc_decoder-finish`` (fadfbb3) took 17 minutes from
 the floorplan: global route -17.1 ps before repair and +0.4 / +14.8 ps after
 it with the scaled capacitance (+9.6 / +14.7 ps on the third build's views
@@ -95,9 +96,30 @@ of its LVS and DRC, since the top was to change.
 A shift-mode session at FF after global route read +15.1 ps on estimated
 wires for that path and repaired nothing. The top now has an ECO stage like
 the partitions': it extracts the routed top, times shift mode at FF alone on
-those wires, and repairs hold where less than 5 ps is left. It read +4.6 ps,
-added 2 cells with a margin of 10 ps (+10.6 ps with the new nets estimated),
-and routed them with no marker.
+those wires, and repairs hold where less than 5 ps is left. Its first form timed shift
+mode itself, and read +4.6 ps; but with the enable held at 1 the divider's
+clock gate passes no edge in OpenSTA, so the AXI registers were untimed in
+that session too. The stage and the FF global-route session now time func
+mode with shift's budgets added at the AXI inputs (a minimum input delay
+from clk's mean arrival, beside the func one), which on the finished top with
+sign-off's FF parasitics read +0.8 ps at ``read_ready`` against sign-off's
+-0.6 ps. The FF session then read -14.1 ps before its repair and +15.1 ps
+after; the ECO stage read +4.7 ps on the extracted route, added 2 cells with
+a margin of 10 ps and routed them with no marker (87822ba).
+
+``signoff run signoff/ldpc_decoder.toml -j 6 --record`` on that top passed
+every check: setup +34.7 ps (``llr_first`` to ``u_llr_staging.fill_row[2]``
+at SS), hold +10.4 ps (FF, func and shift alike), no slew or capacitance
+miss, port-register skew 18.9 ps, DRC on 256 of the die's 1,280 windows (258
+rules, 185,400 markers in the 17 rules that stock blocks break too, not
+judged) in 65 minutes, LVS, IR drop 1.416% (VDD) and 1.558% (VSS), and the
+levels check on both partitions' PASS. It ended FAIL all the same: its
+pending rows for DRC and levels, removed from the file while it ran, had
+been read at its start, and nothing failed under them. The same run
+with ``-j 7`` after that ended **SIGNOFF PASS** (29 passed, DRC in 52
+minutes). Its figures are in ``runs/signoff.csv``. The summed static IR drop
+over the levels (``python3 flow/ir_sum.py``) is 2.113% (VDD) and 2.250% (VSS)
+against 3%.
 
 Scan shift
 ----------

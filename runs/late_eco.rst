@@ -76,11 +76,11 @@ Detailed route
 
 The first detailed route of the ECO shared a session with both corners'
 Liberty and reached 11.2 GB while three other routes left 2 GB free on the
-machine, so we stopped it. Detailed routing now has a session without
+machine, so it was stopped. Detailed routing now has a session without
 Liberty, on eight threads like the frozen route. Pin access took 14 minutes
 (57 minutes of CPU) at 0.8 GB, and the resident size then grew past 13.3 GB
-while the guides were read, which breaks this run's memory cap of 10 GB. We
-stopped it there. The router reads the whole partition however few nets are
+while the guides were read, which breaks this run's memory cap of 10 GB. It
+was stopped there. The router reads the whole partition however few nets are
 open, as the second build of the frozen partition shows (19 GB when the
 kernel ended it). The ECO's detailed route, extraction, repair, finish
 stage, GDS and views have therefore not been run, and

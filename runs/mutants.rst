@@ -10,8 +10,8 @@ e98877d aside) with ``--only coverage``: 904 of 904 lines and 540 of 540
 branches.
 
 The four survivors change no port under the traffic that the interface
-allows, so no test at the ports can catch them. We list them here rather than
-exclude them:
+allows, so no test at the ports can catch them. They are listed here rather than
+excluded:
 
 .. list-table::
    :header-rows: 1

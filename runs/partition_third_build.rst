@@ -12,9 +12,9 @@ Cause
 -----
 
 On the second build the symbol partition lost 80 ps of setup between global
-route and extraction. We timed the worst endpoints of the routed database on
-its RCX SPEF and of the global-route database on OpenROAD's estimate, one
-corner a session. The write-enable path from ``u_control.write_rotation[7]``
+route and extraction. The worst endpoints of the routed database were timed on
+its RCX SPEF, and those of the global-route database on OpenROAD's estimate,
+one corner a session. The write-enable path from ``u_control.write_rotation[7]``
 to ``g_lane[3].u_lane.u_high.u_macro/wen_in`` read +61.9 ps on the estimate
 and -47.1 ps extracted, 109 ps apart. Every stage on it was slower, and the
 load capacitance of each driver was 6 to 39% higher. Summed over the
@@ -95,7 +95,7 @@ Findings:
   passes, so the router's ECO pass does not repeat exactly at 8 threads.
 - The fallback copies the routed database with its file date, so the next
   ``make`` finds the ECO database older than its stamp and runs the stage
-  again. We set the date by hand for this run, and the stage now sets it
+  again. The date was set by hand for this run, and the stage now sets it
   itself (its next run repeats the stage on the same routed database).
 - The two symbol markers sit where the earlier builds had one: nets of lane
   2 pass the rdata_out pins on the east edge of lane 4's high register file

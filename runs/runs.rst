@@ -82,6 +82,7 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-24  87822ba  ldpc_decoder      route                                     0    12 min on 8 threads
 12-24  87822ba  ldpc_decoder      eco                       +4.7             0    extracted, FF alone; 2 hold cells, 4 nets again
 12-24  87822ba  ldpc_decoder      sign-off    +34.7  0     +10.4  0         0    all pass; FAIL on 2 stale pending rows; 8,029 cells
+12-24  87822ba  ldpc_decoder      sign-off    +34.7  0     +10.4  0         0    SIGNOFF PASS; DRC 256 windows; 8,029 cells
 12-24  87822ba  all, flat         sign-off    -20.8  -41   +0.8                  60 symbol input budgets broken at FF
 =====  =======  ================  ==========  =====  ====  =====  ========  ===  ==================================
 

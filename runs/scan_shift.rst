@@ -2,7 +2,7 @@ First scan shift simulations
 ============================
 
 Run: ``make scan_shift`` at commit cafa02f, one level after another on a
-single thread. No level has a final netlist yet, so we wrote the netlists
+single thread. No level has a final netlist yet, so the netlists were written
 with ``tb/scan_shift/write_netlist.tcl`` from the databases of the
 development checkout: both partitions after global route and the top after
 placement. The top's placement is older than the partitions', which does not
@@ -39,9 +39,9 @@ build the top.
 Failing inputs
 --------------
 
-We changed one link at a time in copies of the symbol partition's netlist
-after its clock tree and ran ``make scan_shift SCAN_LEVELS=symbol_partition``
-on each. Every run ended with exit status 2 from make.
+One link at a time was changed in copies of the symbol partition's netlist
+after its clock tree, and ``make scan_shift SCAN_LEVELS=symbol_partition``
+ran on each. Every run ended with exit status 2 from make.
 
 - The scan input of one flop in chain 3 went to an undriven net. The trace
   reported ``chain from scan_in[3] breaks after \g_lane[0].u_lane.read_posterior[77]$_DFF_P_``,
