@@ -62,7 +62,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
 @@ -109,9 +109,9 @@
  - The old message rebuilt from a record is compared with the message added
    from that record one iteration earlier, for every edge, and a difference
-   raises an error. It fired when we changed OFFSET between iterations.
+   raises an error. It fired when OFFSET was changed between iterations.
 -- ``decode(..., pair_offset=True)`` applies the PAIR_OFFSET field as
 -  Q' = min(Q + PAIR_OFFSET, 63) ahead of min(S, Q'). It is off by default,
 -  because this revision leaves the field unread.
