@@ -200,3 +200,12 @@ each attempt now has a session of its own: the stopped attempt writes the
 flop to ``route.destroy`` and fails, and the next session destroys that
 flop's wires before it routes (``eco_route`` in the Makefile, at most three
 sessions).
+
+The next ``make check_partition_eco`` ran its route that way. The first
+session stopped at the same pin after the same two passes (13,958 and 4,755
+markers); the second, with the flop's five nets unrouted, passed the pin and
+its markers fell 13,946, 4,726, 3,923, 2,120, 1,694, 1,524, 1,444 and 1,410
+over eight passes, about four minutes a pass. It was still routing when the
+session's runs ended, so no finished ECO database exists yet. The slowing
+fall points at the ECO's crowded regions; the marker report that a finished
+route writes will tell.

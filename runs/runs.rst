@@ -84,6 +84,8 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-24  87822ba  ldpc_decoder      sign-off    +34.7  0     +10.4  0         0    all pass; FAIL on 2 stale pending rows; 8,029 cells
 12-24  87822ba  ldpc_decoder      sign-off    +34.7  0     +10.4  0         0    SIGNOFF PASS; DRC 256 windows; 8,029 cells
 12-24  87822ba  all, flat         sign-off    -20.8  -41   +0.8                  60 symbol input budgets broken at FF
+12-24  077437f  check_partition   ECO route                                      stopped: 5,697 markers after an in-session retry
+12-24  a96412f  check_partition   ECO route                                      1,410 markers in a new session; ended with it
 =====  =======  ================  ==========  =====  ====  =====  ========  ===  ==================================
 
 Records: ``synthesis.rst`` (cell counts and the list depth), ``placement.rst``
@@ -98,10 +100,11 @@ development views of the partitions) and ``partition_route.rst`` (the first
 routed partitions and their sign-off runs), ``flat_timing_signoff.rst`` (flat
 timing of those outputs in both modes), ``partition_rebuild.rst`` (the
 partitions' second build and the ECO stage), ``partition_third_build.rst``
-(the partitions' third build, with the estimate scaled to extraction), ``top_fix.rst`` (the top's
+(the partitions' third build, with the estimate scaled to extraction), ``fourth_build.rst``
+(every level signed off, with flat timing and scan shift), ``top_fix.rst`` (the top's
 open sign-off items closed) and ``late_eco.rst`` (the pair offset ECO on the
 check partition). Pictures of
 the placed levels: ``check_partition_place.png``, ``symbol_partition_place.png``
-and ``ldpc_decoder_place.png``; of the routed partitions:
-``check_partition_route.png``, ``symbol_partition_route.png`` and the finished
-top, ``ldpc_decoder_route.png``.
+and ``ldpc_decoder_place.png``; of the finished levels of the fourth build,
+from their GDS: ``check_partition_route.png``, ``symbol_partition_route.png``
+and ``ldpc_decoder_route.png``.

@@ -34,12 +34,13 @@ a copy in `build/eco/tree`; `make check_partition_eco` patches a copy of the
 frozen database, and `signoff/check_partition_eco.toml` signs it off to the
 same limits. On the frozen partition the patch adds 6,083 cells and removes
 3,467, and the placed netlist is proved equal to the patched RTL's netlist,
-but its detailed route has not yet finished: it stops with DRT-1231 at an
-unchanged flop's pin (`runs/late_eco.rst`).
-On the fourth build the route stopped with DRT-1231 at pair_partial_q[13]/SI;
-a second attempt in the same session got past the pin but stalled near 5,700
-markers after ten passes and was stopped. Each attempt now has a session of
-its own.
+but its detailed route has not yet finished (`runs/late_eco.rst`). On the
+fourth build the route stopped with DRT-1231 at an unchanged flop's scan-in
+pin (pair_partial_q[13]/SI); a second attempt in the same session got past
+the pin but stalled near 5,700 markers after ten passes. Each attempt now has
+a session of its own: the second session, with that flop's wires destroyed,
+passed the pin and fell to 1,410 markers after eight passes, and was still
+routing when this session's runs ended.
 
 The RTL is frozen at commit e98877d. Later RTL changes need a reason from a
 report, a review or a failing test. The outlines that the utilization targets
