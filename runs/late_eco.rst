@@ -204,8 +204,8 @@ sessions).
 The next ``make check_partition_eco`` ran its route that way. The first
 session stopped at the same pin after the same two passes (13,958 and 4,755
 markers); the second, with the flop's five nets unrouted, passed the pin and
-its markers fell 13,946, 4,726, 3,923, 2,120, 1,694, 1,524, 1,444 and 1,410
-over eight passes, about four minutes a pass. It was still routing when the
+its markers fell 13,946, 4,726, 3,923, 2,120, 1,694, 1,524, 1,444, 1,410,
+1,374, 1,220, 1,147 and 1,095 over twelve passes, about four minutes a pass. It was still routing when the
 session's runs ended, so no finished ECO database exists yet. The slowing
 fall points at the ECO's crowded regions; the marker report that a finished
 route writes will tell.

@@ -85,7 +85,7 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-24  87822ba  ldpc_decoder      sign-off    +34.7  0     +10.4  0         0    SIGNOFF PASS; DRC 256 windows; 8,029 cells
 12-24  87822ba  all, flat         sign-off    -20.8  -41   +0.8                  60 symbol input budgets broken at FF
 12-24  077437f  check_partition   ECO route                                      stopped: 5,697 markers after an in-session retry
-12-24  a96412f  check_partition   ECO route                                      1,410 markers in a new session; ended with it
+12-24  a96412f  check_partition   ECO route                                      1,095 markers in a new session; ended with it
 =====  =======  ================  ==========  =====  ====  =====  ========  ===  ==================================
 
 Records: ``synthesis.rst`` (cell counts and the list depth), ``placement.rst``

@@ -39,7 +39,7 @@ fourth build the route stopped with DRT-1231 at an unchanged flop's scan-in
 pin (pair_partial_q[13]/SI); a second attempt in the same session got past
 the pin but stalled near 5,700 markers after ten passes. Each attempt now has
 a session of its own: the second session, with that flop's wires destroyed,
-passed the pin and fell to 1,410 markers after eight passes, and was still
+passed the pin and fell to 1,095 markers after twelve passes, and was still
 routing when this session's runs ended.
 
 The RTL is frozen at commit e98877d. Later RTL changes need a reason from a
