@@ -33,7 +33,7 @@ BLOCK_STAGE ?= finish
 
 TOOL_VERSIONS := $(shell yosys -V; sta -version; openroad -version 2>/dev/null)
 
-.PHONY: all views synth lint cases bench four_state early targets flat_timing scan_shift scan_netlists signoff ci ci_flow clean FORCE \
+.PHONY: all views synth lint cases bench four_state early targets channels_test flat_timing scan_shift scan_netlists signoff ci ci_flow clean FORCE \
 	$(foreach level,$(LEVELS),$(level)-synth $(level)-early $(level)-targets $(level)-signoff $(level)-picture \
 	$(foreach stage,$(STAGES),$(level)-$(stage) $(level)-$(stage)-timing))
 all: $(foreach level,$(LEVELS),$(level)-finish)
@@ -100,6 +100,7 @@ PREVIOUS_finish := eco.odb
 
 # Scripts that a stage starts in sessions of their own
 SESSIONS_eco := flow/partition/extract.tcl flow/partition/eco_check.tcl
+SESSIONS_finish := flow/partition/view.tcl
 SESSIONS_ldpc_decoder_global_route := flow/ldpc_decoder/one_corner.tcl
 SESSIONS_ldpc_decoder_eco := flow/partition/extract.tcl
 
@@ -107,7 +108,26 @@ stage_inputs = build/$(1)/$(PREVIOUS_$(2)) $(wildcard flow/lib.tcl flow/scan.tcl
 	flow/$(1)/$(2).tcl $(wildcard constraints/$(1).*.sdc) $(VIEWS) \
 	$(if $(filter ldpc_decoder,$(1)),$(SESSIONS_$(1)_$(2)),$(SESSIONS_$(2)))
 block_views = $(if $(filter ldpc_decoder,$(1)),$(PARTITIONS:%=build/%/$(BLOCK_STAGE).odb) \
-	$(wildcard $(PARTITIONS:%=build/%/*.lef) $(PARTITIONS:%=build/%/*.lib)))
+	$(wildcard $(PARTITIONS:%=build/%/*.lef) $(PARTITIONS:%=build/%/*.lib)) $(PARTITION_LATENCIES))
+
+# PARTITION CLOCK LATENCY
+# The mean clock arrival at each finished partition's registers from its clock pin, one corner a
+# session, over a range of transitions at the pin. The top's tree balances against it
+# (flow/partition/clock_latency.tcl). It reads the partition and changes none of its stages.
+PARTITION_LATENCIES := $(foreach partition,$(PARTITIONS),$(foreach corner,slow fast,build/$(partition)/$(partition)_$(corner).latency))
+
+define partition_latency
+build/stamps/$(1)-latency: FORCE build/$(1)/finish.odb build/$(1)/eco.spef flow/partition/clock_latency.tcl flow/lib.tcl flow/route_lib.tcl \
+		$(wildcard constraints/$(1).*.sdc)
+	$$(call stamp,$(TOOL_VERSIONS))
+
+build/$(1)/$(1)_slow.latency build/$(1)/$(1)_fast.latency &: build/stamps/$(1)-latency
+	for corner in slow fast; do \
+		LEVEL=$(1) CORNER=$$$$corner openroad -no_init -no_splash -exit -threads $(NUM_THREADS) \
+			-log build/$(1)/logs/clock_latency.$$$$corner.log flow/partition/clock_latency.tcl; \
+	done
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_latency,$(partition))))
 
 define level_stage
 $(1)-$(2): build/$(1)/$(2).odb
@@ -144,7 +164,11 @@ ECO_OUT := build/check_partition_eco
 
 eco-tree: $(ECO_TREE)/designs/check_partition.json
 
-build/stamps/eco-tree: FORCE $(ECO_PATCHES) $(shell git ls-files $(ECO_SOURCES))
+# The copy's flow and constraints serve only its synthesis, so of them only the synthesis script
+# counts; the flow's other scripts change without a new ECO netlist.
+ECO_STAMPED := $(shell git ls-files $(filter-out flow constraints,$(ECO_SOURCES))) flow/synth.tcl flow/eco_design.py
+
+build/stamps/eco-tree: FORCE $(ECO_PATCHES) $(ECO_STAMPED)
 	$(call stamp,eco-tree)
 
 # The test cases are written again in the copy, since the patched model gives the offset case and
@@ -171,8 +195,9 @@ $(ECO_OUT)/synth.v: $(ECO_TREE)/designs/check_partition.json $(VIEWS) $(SYNTH_LI
 check_partition_eco: $(ECO_OUT)/finish.odb
 
 # The stage runs the frozen flow's extraction, ECO check and finish scripts in a scratch root that
-# late_eco.tcl makes, so that they read and write the ECO's folder. Repair, where it is needed, ends
-# in a second detailed route.
+# late_eco.tcl makes, so that they read and write the ECO's folder. The placed ECO is routed from no
+# wires, as the frozen flow routes (late_eco_full_route.tcl); repair, where it is needed, ends in an
+# incremental detailed route of the repaired nets.
 ECO_SESSION = openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 # Detailed route of the ECO from FROM.odb to TO.odb, at most three sessions: one that stops with DRT-1231
 # names its cell in TO.destroy, whose wires the next session destroys first.
@@ -186,7 +211,7 @@ ECO_IN_ROOT = cd $(ECO_OUT)/root && env LEVEL=check_partition
 
 $(ECO_OUT)/finish.odb: $(ECO_FROZEN_DIR)/finish.odb $(ECO_FROZEN_DIR)/synth.v $(ECO_OUT)/synth.v \
 		flow/eco_patch.py $(wildcard flow/check_partition/late_eco*.tcl) flow/partition/extract.tcl \
-		flow/partition/eco_check.tcl flow/partition/finish.tcl flow/check_partition/finish.tcl \
+		flow/partition/eco_check.tcl flow/partition/finish.tcl flow/partition/view.tcl flow/check_partition/finish.tcl \
 		flow/lib.tcl flow/route_lib.tcl constraints/check_partition.func.sdc constraints/check_partition.view.sdc $(VIEWS)
 	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
 	rm -f $(ECO_OUT)/repaired.odb $@
@@ -194,7 +219,8 @@ $(ECO_OUT)/finish.odb: $(ECO_FROZEN_DIR)/finish.odb $(ECO_FROZEN_DIR)/synth.v $(
 		--out $(ECO_OUT)/patch.json
 	FROZEN_DIR=$(ECO_FROZEN_DIR) ECO_DIR=$(ECO_OUT) $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.log \
 		flow/check_partition/late_eco.tcl
-	$(call eco_route,placed,route)
+	ECO_DIR=$(ECO_OUT) FROM=placed TO=route $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.route.log \
+		flow/check_partition/late_eco_full_route.tcl
 	$(ECO_IN_ROOT) STAGE=route SPEF=build/check_partition/route.spef $(ECO_SESSION) \
 		-log build/check_partition/logs/late_eco.extract.log flow/partition/extract.tcl
 	ECO_DIR=$(ECO_OUT) $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.repair.log flow/check_partition/late_eco_repair.tcl
@@ -285,6 +311,17 @@ targets:
 	done; \
 	python3 flow/ir_sum.py || failed=1; \
 	exit $$failed
+
+# The channel target seen to fail: the top with the symbol partition moved 2.016 um east.
+channels_test:
+	@mkdir -p build/channels_test
+	LEVEL=ldpc_decoder STAGE=$(TARGETS_STAGE) OUT=build/channels_test/wide.odb openroad -no_init -no_splash -exit \
+		-threads $(NUM_THREADS) -log build/channels_test/write.log flow/channels_test.tcl > /dev/null
+	if LEVEL=ldpc_decoder DATABASE=build/channels_test/wide.odb openroad -no_init -no_splash -exit \
+		-threads $(NUM_THREADS) flow/targets.tcl > build/channels_test/targets.log; then \
+		echo "channels_test: targets passed the wide channel"; exit 1; fi
+	grep '^FAIL channels ldpc_decoder  *widest 14.004 um' build/channels_test/targets.log
+	@echo "channels_test: targets failed the 14.004 um channel, as it must"
 
 $(LEVELS:%=%-targets): %-targets:
 	LEVEL=$* STAGE=$(TARGETS_STAGE) openroad -no_init -no_splash -exit -threads $(NUM_THREADS) flow/targets.tcl

@@ -114,9 +114,17 @@ if {$cells == 0} {
 }
 
 # TOP CHANNELS
-# A channel is the free strip between a partition side and the block or die edge that faces it. Parts
-# of the strip that another block or a row of top logic covers do not count, so the top's own
-# placement region is no channel. A channel's width is its shorter dimension.
+# A channel is the gap between two facing partition edges, or between a partition edge and the die edge
+# or a macro edge that faces it (see the specification's Floorplan). Parts of the gap that another
+# block or a row of top logic covers do not count, so the top's own placement region is no channel.
+# A channel's width is its shorter dimension.
+#
+# The centre column above the symbol partition is no channel but an open area that the outlines leave:
+# two check-node partitions stacked on each side set the die's height, and the top's logic and staging
+# stand south of the symbol partition. It is derived from the outlines here, between the east edge of
+# the west check-node column and the west edge of the east one, from the symbol partition's north edge
+# to the die's north edge. A gap inside it is reported with the column and not judged as a channel;
+# every other gap is.
 proc box_of {object} {
   set box [$object getBBox]
   return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
@@ -187,7 +195,40 @@ if {$level eq "ldpc_decoder"} {
   }
   set die_box [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
 
+  # CENTRE COLUMN
+  set symbol_boxes {}
+  set west_edges {}
+  set east_edges {}
+  lassign $die_box die_x0 die_y0 die_x1 die_y1
+  foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "symbol_partition"} {
+      lappend symbol_boxes [box_of $inst]
+    } elseif {$master eq "check_partition"} {
+      lassign [box_of $inst] x0 y0 x1 y1
+      if {abs($x0 - $die_x0) < 0.001} {
+        lappend west_edges $x1
+      } elseif {abs($x1 - $die_x1) < 0.001} {
+        lappend east_edges $x0
+      }
+    }
+  }
+  set column {}
+  if {[llength $symbol_boxes] == 1 && [llength $west_edges] == 2 && [llength $east_edges] == 2} {
+    set column [list [tcl::mathfunc::max {*}$west_edges] [lindex $symbol_boxes 0 3] \
+      [tcl::mathfunc::min {*}$east_edges] $die_y1]
+  }
+  proc inside_column {strip column} {
+    if {![llength $column]} {
+      return 0
+    }
+    lassign $strip x0 y0 x1 y1
+    lassign $column cx0 cy0 cx1 cy1
+    return [expr {$x0 >= $cx0 - 0.001 && $y0 >= $cy0 - 0.001 && $x1 <= $cx1 + 0.001 && $y1 <= $cy1 + 0.001}]
+  }
+
   set channels {}
+  set open {}
   foreach partition $partitions {
     lassign $partition name box
     foreach side {east west north south} {
@@ -223,14 +264,68 @@ if {$level eq "ldpc_decoder"} {
           set length [expr {[lindex $span 1] - [lindex $span 0]}]
           set strip [unturned [list $ax1 [lindex $span 0] $bx0 [lindex $span 1]] $side]
           set key [lmap value $strip {format %.3f $value}]
-          dict set channels $key [list $name $partner_name $gap $length [expr {min($gap, $length)}] $key]
+          if {[inside_column $strip $column]} {
+            dict set open $key [list $name $partner_name $gap $length [expr {min($gap, $length)}] $key]
+          } else {
+            dict set channels $key [list $name $partner_name $gap $length [expr {min($gap, $length)}] $key]
+          }
         }
       }
     }
   }
 
+  # What stands in the column: cells by kind, rows, and supply straps by layer.
+  if {[llength $column]} {
+    lassign $column cx0 cy0 cx1 cy1
+    set kinds {}
+    foreach inst [[block] getInsts] {
+      lassign [box_of $inst] x0 y0 x1 y1
+      if {$x1 > $cx0 + 0.001 && $x0 < $cx1 - 0.001 && $y1 > $cy0 + 0.001 && $y0 < $cy1 - 0.001} {
+        set master [$inst getMaster]
+        set kind [expr {[$master isFiller] ? "fill" : [string match DECAP* [$master getName]] ? "decap" :
+          [$master isBlock] ? "block" : "logic"}]
+        dict incr kinds $kind
+      }
+    }
+    set rows 0
+    foreach row [[block] getRows] {
+      lassign [box_of $row] x0 y0 x1 y1
+      if {$x1 > $cx0 + 0.001 && $x0 < $cx1 - 0.001 && $y1 > $cy0 + 0.001 && $y0 < $cy1 - 0.001} {
+        incr rows
+      }
+    }
+    set straps {}
+    foreach net [[block] getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia]} {
+            continue
+          }
+          lassign [lmap value [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]] {microns $value}] x0 y0 x1 y1
+          if {$x1 > $cx0 + 0.001 && $x0 < $cx1 - 0.001 && $y1 > $cy0 + 0.001 && $y0 < $cy1 - 0.001} {
+            dict incr straps [[$wire getTechLayer] getName]
+          }
+        }
+      }
+    }
+    set contents [expr {[dict size $kinds] ? [join [lmap {kind count} $kinds {format "%d %s" $count $kind}] ", "] : "no cell"}]
+    puts [format "     centre column (open area, no channel): %.3f x %.3f um, %.0f um2, at %s; %s, %d rows; supply straps %s" \
+      [expr {$cx1 - $cx0}] [expr {$cy1 - $cy0}] [expr {($cx1 - $cx0) * ($cy1 - $cy0)}] \
+      [lmap value $column {format %.3f $value}] $contents $rows \
+      [expr {[dict size $straps] ? [join [lmap {layer count} $straps {format "%s %d" $layer $count}] ", "] : "none"}]]
+    foreach gap [dict values $open] {
+      lassign $gap from to gap_width length width strip
+      puts [format "     in the column: %s to %s, %.3f um by %.3f um, at %s" $from $to $gap_width $length $strip]
+    }
+  }
+
   if {[llength $partitions] != 5} {
     verdict "channels $level" 0 "found [llength $partitions] partitions, expected 5"
+  } elseif {![llength $column]} {
+    verdict "channels $level" 0 "no centre column: expected one symbol partition and two check-node partitions on each die edge"
   } elseif {[dict size $channels] == 0} {
     verdict "channels $level" 0 "no channel found around the partitions"
   } else {

@@ -56,9 +56,3 @@ reason = "the flow swaps in scan flops and stitches the chains after placement"
 what = "unread_input"
 names = ["cfg_word[0]", "cfg_word[1]", "cfg_word[2]"]
 reason = "the pair offset field reaches the pins and this revision leaves it unread"
-
-# OUTLINE
-# The outline that the utilization targets gave at RTL freeze (commit e98877d).
-[[goal]]
-figure = "die_area_um2"
-max = 19794

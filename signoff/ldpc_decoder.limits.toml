@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 24000
+cells = 6000
 
 [limits]
 ir_drop_pct = 2.25
@@ -80,3 +80,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_throughput_mbps"
 min = 3500
+
+[[goal]]
+figure = "die_area_um2"
+max = 124141

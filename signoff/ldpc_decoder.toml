@@ -95,9 +95,3 @@ what = "constant_output"
 names = ["s_axi_rdata[16]", "s_axi_rdata[17]", "s_axi_rdata[19]", "s_axi_rdata[20]", "s_axi_rdata[21]", "s_axi_rdata[23]",
          "s_axi_rdata[24]", "s_axi_rdata[25]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
 reason = "only the ID register reaches the upper read half, and its value is 0 in these bits"
-
-# OUTLINE
-# The outline that the utilization targets gave at RTL freeze (commit e98877d).
-[[goal]]
-figure = "die_area_um2"
-max = 124141

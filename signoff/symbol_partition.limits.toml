@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+cells = 20000
 
 [limits]
 ir_drop_pct = 0.75
@@ -23,3 +23,7 @@ name = "clk"
 modes = ["func"]
 period_ns = 1.0
 uncertainty_ns = [0.010, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 15726

@@ -49,9 +49,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after placement"
-
-# OUTLINE
-# The outline that the utilization targets gave at RTL freeze (commit e98877d).
-[[goal]]
-figure = "die_area_um2"
-max = 15726

@@ -81,7 +81,7 @@ global_connect
 set_propagated_clock [all_clocks]
 
 # LATENCY BALANCE
-# A partition clocks its registers its view's insertion delay after its pin, which is more than the top's
+# A partition clocks its registers its measured latency (partition_latency) after its pin, which is more than the top's
 # tree takes. The long channel wires to the north partitions scale less between corners than buffers do,
 # so no count of buffers balances both corners. The branch whose registers are clocked last at both
 # corners is the reference. Every other branch takes the count of buffers that brings it closest to

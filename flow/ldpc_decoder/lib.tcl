@@ -62,7 +62,8 @@ proc nearest_row_point {x y {below inf}} {
 }
 
 # Clock arrival at the registers inside each partition at one corner, in ps, as the arrival at its clock
-# pin plus the insertion delay of its view, and under the key top the mean of the top's own registers.
+# pin plus the partition's measured latency at the transition there, and under the key top the mean of
+# the top's own registers.
 proc partition_clock_arrivals {views corner} {
   lassign [::clock_arrival::measure clk] name pins means
   set arrivals [dict create top [sta::time_sta_ui [dict get $means $corner]]]
@@ -71,12 +72,21 @@ proc partition_clock_arrivals {views corner} {
     if {![dict exists $views $master]} {
       continue
     }
-    set pin [lindex [get_pins [$inst getName]/clk] 0]
-    set pin_arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $name $corner]
+    set vertex [lindex [[lindex [get_pins [$inst getName]/clk] 0] vertices] 0]
+    set pin_arrival [dict get [::clock_arrival::at_vertex $vertex rise] $name $corner]
     dict set arrivals [$inst getName] [expr {[sta::time_sta_ui $pin_arrival] \
-      + [view_insertion_delay [dict get $views $master $corner]]}]
+      + [partition_latency [dict get $views $master $corner] [pin_transition $vertex $corner]]}]
   }
   return $arrivals
+}
+
+# Rising transition at a pin's vertex at one corner, in ps.
+proc pin_transition {vertex corner} {
+  set text [$vertex slew_scenes_string rise [list [sta::find_scene $corner]] max 0 3]
+  if {![string is double -strict $text]} {
+    error "pin_transition: no transition at $corner ('$text')"
+  }
+  return $text
 }
 
 # Arrivals as partition_clock_arrivals gives them, for each corner: {corner {branch ps}}.
@@ -118,8 +128,8 @@ proc balance_buffer_count {arrivals branch reference delays} {
 }
 
 # Clock arrival at the registers inside each partition, taken as the arrival at its clock pin plus the
-# insertion delay of its timing view, against the mean arrival at the top's own registers. Views is
-# {master {corner file}}.
+# partition's measured latency at the transition there, against the mean arrival at the top's own
+# registers. Views is {master {corner file}}.
 proc report_partition_clock_balance {file views} {
   lassign [::clock_arrival::measure clk] name pins means
   set stream [open $file a]
@@ -128,21 +138,61 @@ proc report_partition_clock_balance {file views} {
     if {![dict exists $views $master]} {
       continue
     }
-    set pin [lindex [get_pins [$inst getName]/clk] 0]
-    set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $name]
+    set vertex [lindex [[lindex [get_pins [$inst getName]/clk] 0] vertices] 0]
+    set arrivals [dict get [::clock_arrival::at_vertex $vertex rise] $name]
     dict for {corner mean} $means {
       set arrival [sta::time_sta_ui [dict get $arrivals $corner]]
-      set insertion [view_insertion_delay [dict get $views $master $corner]]
-      set registers [expr {$arrival + $insertion}]
-      puts $stream [format "%s %s pin_ps %.1f insertion_ps %.1f registers_ps %.1f top_mean_ps %.1f offset_ps %.1f" \
-        $corner [$inst getName] $arrival $insertion $registers [sta::time_sta_ui $mean] \
-        [expr {$registers - [sta::time_sta_ui $mean]}]]
+      set transition [pin_transition $vertex $corner]
+      set latency [partition_latency [dict get $views $master $corner] $transition]
+      set registers [expr {$arrival + $latency}]
+      puts $stream [format "%s %s pin_ps %.1f transition_ps %.1f latency_ps %.1f view_midpoint_ps %.1f registers_ps %.1f top_mean_ps %.1f offset_ps %.1f" \
+        $corner [$inst getName] $arrival $transition $latency [view_insertion_delay [dict get $views $master $corner]] \
+        $registers [sta::time_sta_ui $mean] [expr {$registers - [sta::time_sta_ui $mean]}]]
     }
   }
   close $stream
 }
 
+# A partition's clock latency from its clock pin to the mean of its registers at one corner, in ps, for
+# the transition at the pin, from the table that flow/partition/clock_latency.tcl wrote beside the
+# timing view: linear between the measured transitions. A transition outside the table stops the stage.
+proc partition_latency {view transition} {
+  global latency_tables
+  set file [file rootname $view].latency
+  if {![info exists latency_tables($file)]} {
+    if {![file exists $file]} {
+      error "partition_latency: no $file (make writes it from the finished partition)"
+    }
+    set stream [open $file]
+    set table {}
+    foreach line [split [read $stream] \n] {
+      if {[regexp {^\s*(#|$)} $line]} {
+        continue
+      }
+      if {![regexp {^([0-9.]+) ([0-9.]+)$} $line -> slew mean]} {
+        error "partition_latency: $file: line '$line' not read"
+      }
+      lappend table [list $slew $mean]
+    }
+    close $stream
+    if {[llength $table] < 2} {
+      error "partition_latency: $file holds fewer than two transitions"
+    }
+    set latency_tables($file) $table
+  }
+  set table $latency_tables($file)
+  for {set index 1} {$index < [llength $table]} {incr index} {
+    lassign [lindex $table [expr {$index - 1}]] x0 y0
+    lassign [lindex $table $index] x1 y1
+    if {$transition >= $x0 && $transition <= $x1} {
+      return [expr {$y0 + ($y1 - $y0) * ($transition - $x0) / ($x1 - $x0)}]
+    }
+  }
+  error "partition_latency: transition $transition ps outside the table of $file"
+}
+
 # Midway between the shortest and the longest rising clock tree path of a written timing view, in ps.
+# Reported beside the measured latency; the tree no longer balances against it.
 proc view_insertion_delay {file} {
   global insertion_delays
   if {[info exists insertion_delays($file)]} {

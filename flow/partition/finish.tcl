@@ -1,10 +1,12 @@
 source flow/lib.tcl
 source flow/route_lib.tcl
 
-# The timing views come from sessions of one corner each, which this script starts below.
+# The timing views come from sessions of one corner each, which this script starts below, on the
+# ECO stage's extracted wires (flow/partition/view.tcl).
 set view_sdc constraints/$level.view.sdc
 if {[info exists ::env(VIEW_CORNER)]} {
-  write_partition_view $level $::env(VIEW_CORNER) $view_sdc
+  source flow/partition/view.tcl
+  write_partition_view_from_spef $level $::env(VIEW_CORNER) $view_sdc
   return
 }
 
