@@ -210,7 +210,7 @@ eco_route = rm -f $(ECO_OUT)/reports/$(2).destroy; \
 ECO_IN_ROOT = cd $(ECO_OUT)/root && env LEVEL=check_partition
 
 $(ECO_OUT)/finish.odb: $(ECO_FROZEN_DIR)/finish.odb $(ECO_FROZEN_DIR)/synth.v $(ECO_OUT)/synth.v \
-		flow/eco_patch.py $(wildcard flow/check_partition/late_eco*.tcl) flow/partition/extract.tcl \
+		flow/eco_patch.py flow/eco_except.py $(wildcard flow/check_partition/late_eco*.tcl) flow/partition/extract.tcl \
 		flow/partition/eco_check.tcl flow/partition/finish.tcl flow/partition/view.tcl flow/check_partition/finish.tcl \
 		flow/lib.tcl flow/route_lib.tcl constraints/check_partition.func.sdc constraints/check_partition.view.sdc $(VIEWS)
 	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
@@ -219,6 +219,7 @@ $(ECO_OUT)/finish.odb: $(ECO_FROZEN_DIR)/finish.odb $(ECO_FROZEN_DIR)/synth.v $(
 		--out $(ECO_OUT)/patch.json
 	FROZEN_DIR=$(ECO_FROZEN_DIR) ECO_DIR=$(ECO_OUT) $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.log \
 		flow/check_partition/late_eco.tcl
+	python3 flow/eco_except.py $(ECO_OUT)/reports/removed_cells.txt signoff/check_partition_eco.frozen.toml
 	ECO_DIR=$(ECO_OUT) FROM=placed TO=route $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.route.log \
 		flow/check_partition/late_eco_full_route.tcl
 	$(ECO_IN_ROOT) STAGE=route SPEF=build/check_partition/route.spef $(ECO_SESSION) \
@@ -237,6 +238,21 @@ $(ECO_OUT)/finish.odb: $(ECO_FROZEN_DIR)/finish.odb $(ECO_FROZEN_DIR)/synth.v $(
 check_partition_eco-signoff: $(ECO_OUT)/finish.odb
 	signoff run signoff/check_partition_eco.toml -j $(NUM_THREADS) -D frozen_dir=$(ECO_FROZEN_DIR) $(SIGNOFF_FLAGS) \
 		--out build/signoff/check_partition_eco
+
+# The decoder with the ECO partition in all four places: the top's frozen database with the ECO's views,
+# scan shift through the ECO netlist's chains, and flat timing from the sign-off outputs.
+.PHONY: ldpc_decoder_eco-signoff check_partition_eco-scan_shift flat_timing_eco
+ldpc_decoder_eco-signoff: $(ECO_OUT)/finish.odb
+	signoff run signoff/ldpc_decoder_eco.toml -j $(NUM_THREADS) -D check_dir=$(ECO_OUT) $(SIGNOFF_FLAGS) \
+		--out build/signoff/ldpc_decoder_eco
+
+check_partition_eco-scan_shift: $(ECO_OUT)/finish.odb
+	tb/scan_shift/run.sh check_partition build/scan_shift_eco $(ECO_OUT)/finish.v
+
+flat_timing_eco: $(VIEWS)
+	python3 flow/flat_timing.py --threads 1 --sessions 4 --reports build/flat_timing_eco \
+		--check_partition build/signoff/check_partition_eco --symbol_partition build/signoff/symbol_partition \
+		--ldpc_decoder build/signoff/ldpc_decoder_eco
 
 # Slack of the stage after the pair minimum in the frozen database, at SS on extracted wires
 pair_stage_slack: $(ECO_FROZEN_DIR)/finish.odb
@@ -327,8 +343,13 @@ $(LEVELS:%=%-targets): %-targets:
 	LEVEL=$* STAGE=$(TARGETS_STAGE) openroad -no_init -no_splash -exit -threads $(NUM_THREADS) flow/targets.tcl
 
 # LAYOUT PICTURES
-$(LEVELS:%=%-picture): %-picture: %-finish
+$(PARTITIONS:%=%-picture): %-picture: %-finish
 	klayout -zz -r flow/layout_picture.py -rd gds=build/$*/finish.gds -rd png=build/$*/reports/finish.png
+
+# The top's picture draws its floorplan and its own signal wires, since the supply mesh covers the GDS.
+ldpc_decoder-picture: ldpc_decoder-finish
+	PNG=build/ldpc_decoder/reports/readme.png openroad -no_init -no_splash -exit -threads $(NUM_THREADS) \
+		flow/ldpc_decoder/readme_picture.tcl
 
 # SIGN-OFF
 # Each level's run reads its finished database and GDS. The partitions go first, since the top's run

@@ -1,4 +1,5 @@
-include = "signoff/check_partition.limits.toml"
+# The [frozen] table is generated from the ECO's removed cells (flow/eco_except.py).
+include = ["signoff/check_partition.limits.toml", "signoff/check_partition_eco.frozen.toml"]
 design = "build/eco/check_partition.json"
 
 # The frozen partition's build; another can be named with -D frozen_dir=FOLDER.
@@ -11,13 +12,6 @@ synth = "build/check_partition_eco/synth.v"
 odb = "build/check_partition_eco/finish.odb"
 gds = "build/check_partition_eco/finish.gds"
 
-# The ECO keeps the frozen partition's pins and outline, so that all four instances at the top take
-# the changed master unchanged around it. Placement is left out because the ECO removes the old offset
-# stage's gates once they drive nothing (3,467 on the stand-in build); no frozen cell moves, and the
-# check counts the removed ones as its only changes.
-[frozen]
-start = "$frozen_dir/finish.odb"
-keep = ["pins", "pin_order", "outline"]
 
 # MACROS
 [[macro]]

@@ -4,6 +4,10 @@ design = "designs/ldpc_decoder.json"
 # The flat top holds all five partitions, about five times the largest one, so tools get three times the time.
 patience = 3
 
+# The check-node partition's build; the late ECO's configuration (ldpc_decoder_eco.toml) names its own.
+[vars]
+check_dir = "build/check_partition"
+
 # The synth stage writes the netlist, the finish stage the database and GDS.
 [files]
 synth = "build/ldpc_decoder/synth.v"
@@ -36,9 +40,9 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 # each view from a session with that corner alone and the view constraints.
 [[macro]]
 name = "check_partition"
-lef = "build/check_partition/check_partition.lef"
-gds = "build/check_partition/finish.gds"
-lib = { slow = "build/check_partition/check_partition_slow.lib", typical = "build/check_partition/check_partition_typical.lib", fast = "build/check_partition/check_partition_fast.lib" }
+lef = "$check_dir/check_partition.lef"
+gds = "$check_dir/finish.gds"
+lib = { slow = "$check_dir/check_partition_slow.lib", typical = "$check_dir/check_partition_typical.lib", fast = "$check_dir/check_partition_fast.lib" }
 
 [[macro]]
 name = "symbol_partition"

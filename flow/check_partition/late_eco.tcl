@@ -119,14 +119,22 @@ proc patch_net {reference} {
 
 # Registers: the added ones are created, the changed ones lose their old input nets.
 set added {}
+set added_registers {}
 set old_nets {}
 set changed_registers 0
 foreach register [dict get $patch registers] {
   set name [dict get $register name]
   if {[dict get $register added]} {
-    set master [[ord::get_db] findMaster [dict get $register master]]
+    # An added register takes the scan twin of its flop, as the frozen flow's scan_swap_flops gives
+    # every flop, and joins a chain once it is placed (SCAN below).
+    set master_name [dict get $register master]
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive flavor]} {
+      error "late_eco: added register $name is a $master_name, which has no scan twin"
+    }
+    set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavor]
     set inst [odb::dbInst_create [block] $master $name]
     lappend added $inst
+    lappend added_registers $inst
   } else {
     set inst [find_instance $name]
     incr changed_registers
@@ -162,6 +170,7 @@ note "patch: [llength $added] cells added ([expr {[llength $added] - [llength [d
 # The work list holds names, since a net can be reached twice and may be gone by then.
 # Empty nets go only after incremental routing, which keeps a list of the nets that it must route.
 set removed 0
+set removed_names {}
 set touched {}
 set empty {}
 set work {}
@@ -200,6 +209,7 @@ while {[llength $work] > 0} {
         lappend work [[$input getNet] getName]
       }
     }
+    lappend removed_names [$inst getName]
     odb::dbInst_destroy $inst
     incr removed
   }
@@ -211,6 +221,11 @@ while {[llength $work] > 0} {
   }
 }
 note "sweep: $removed cells removed"
+# The removed cells, one a line, for the sign-off configuration's [frozen] except list
+# (flow/eco_except.py writes it from this file).
+set stream [open $eco_dir/reports/removed_cells.txt w]
+puts $stream [join [lsort $removed_names] \n]
+close $stream
 
 # PLACEMENT OF THE NEW CELLS
 # Each new cell starts at the mean of its neighbours, with the frozen cells fixed, after a few rounds
@@ -283,6 +298,46 @@ foreach inst $added {
 }
 note "placement: largest move in legalization [format %.1f [microns $displacement]] um"
 
+# SCAN
+# Each added register goes into the chain just ahead of the frozen scan flop nearest to it: it takes
+# that flop's scan input net and scan enable net, and its QN drives that flop's SI. A chain that
+# takes one gets one flop longer and one inversion more (SDFH has only QN); make scan_shift reads
+# both from the final netlist.
+set scan_nets {}
+set frozen_scan_flops {}
+foreach inst [[block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [dict exists $frozen_cells [$inst getName]]} {
+    lappend frozen_scan_flops $inst
+  }
+}
+foreach inst $added_registers {
+  lassign [$inst getLocation] x y
+  set nearest {}
+  set best inf
+  foreach flop $frozen_scan_flops {
+    lassign [$flop getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $flop
+    }
+  }
+  set si [$nearest findITerm SI]
+  set chain_net [$si getNet]
+  set enable_net [[$nearest findITerm SE] getNet]
+  if {$chain_net eq "NULL" || $enable_net eq "NULL"} {
+    error "late_eco: scan flop [$nearest getName] has no chain or enable net"
+  }
+  $si disconnect
+  [$inst findITerm SI] connect $chain_net
+  [$inst findITerm SE] connect $enable_net
+  $si connect [[$inst findITerm QN] getNet]
+  foreach net [list $chain_net $enable_net [[$inst findITerm QN] getNet]] {
+    dict set scan_nets [$net getName] $net
+  }
+  note "scan: [$inst getName] ahead of [$nearest getName], [format %.1f [microns $best]] um away"
+}
+
 # WIRES OF CHANGED NETS
 set rerouted {}
 foreach inst $added {
@@ -294,6 +349,9 @@ foreach inst $added {
   }
 }
 dict for {name net} $reached {
+  dict set rerouted $name $net
+}
+dict for {name net} $scan_nets {
   dict set rerouted $name $net
 }
 foreach name [dict keys $touched] {

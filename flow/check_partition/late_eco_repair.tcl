@@ -45,6 +45,34 @@ set cells {}
 foreach inst [[block] getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# Frozen cells keep their place and size: repair may buffer their nets but not resize them, since a
+# resized cell is legalized again and [frozen] placement counts every frozen cell that moves. The
+# ECO's own cells are those of the patch.
+package require json
+set stream [open $eco_dir/patch.json]
+set patch [json::json2dict [read $stream]]
+close $stream
+set own {}
+foreach cell [dict get $patch cells] {
+  dict set own [dict get $cell name] 1
+}
+foreach register [dict get $patch registers] {
+  if {[dict get $register added]} {
+    dict set own [dict get $register name] 1
+  }
+}
+set kept 0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $own [$inst getName]] && ![$master isBlock] && ![$master isFiller] &&
+      [$master getType] ne "CORE_WELLTAP"} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+set stream [open $file a]
+puts $stream "repair: $kept frozen cells kept from resizing"
+close $stream
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -start_incremental
@@ -53,6 +81,9 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 15 -repair_tns 100
 allow_hold_cells
 repair_timing -hold -hold_margin 10 -setup_margin 15
+foreach inst [[block] getInsts] {
+  $inst setDoNotTouch 0
+}
 
 set locked {}
 foreach inst [[block] getInsts] {

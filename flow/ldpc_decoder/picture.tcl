@@ -1,6 +1,7 @@
 # Writes the outline, blocks, macros, cells and pins of the loaded layout as boxes in microns and draws
-# them into a PNG with KLayout, since the GUI's own save_image writes no file on this machine.
-proc save_picture {png} {
+# them into a PNG with KLayout, since the GUI's own save_image writes no file on this machine. Given the
+# level's DEF, the picture also shows the level's own signal wires.
+proc save_picture {png {def_file ""}} {
   set boxes $png.boxes
   set stream [open $boxes w]
   set die [[ord::get_db_block] getDieArea]
@@ -30,7 +31,7 @@ proc save_picture {png} {
     }
   }
   close $stream
-  exec klayout -zz -r flow/ldpc_decoder/picture.py -rd boxes=$boxes -rd png=$png
+  exec klayout -zz -r flow/ldpc_decoder/picture.py -rd boxes=$boxes -rd png=$png -rd def_file=$def_file
   file delete $boxes
   puts "picture $png"
 }

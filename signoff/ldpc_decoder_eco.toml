@@ -1,0 +1,12 @@
+# The decoder with the late ECO: the top's frozen database and netlist, with the changed check-node
+# master in all four places. Everything but the check-node partition's views is the top's own
+# configuration. The included file names the frozen partition's folder and allows no second value here,
+# so the run names the ECO's: make ldpc_decoder_eco-signoff gives -D check_dir=build/check_partition_eco.
+# Without it the run reads the frozen partition's views.
+include = ["signoff/ldpc_decoder.toml"]
+
+# The ECO keeps the partition's pins, pin order and outline, so the top needs no change: its netlist
+# and placement stay those of the frozen top.
+[frozen]
+start = "build/ldpc_decoder/finish.odb"
+keep = ["netlist", "placement", "pins", "pin_order", "outline"]
