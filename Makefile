@@ -182,6 +182,10 @@ $(ECO_TREE)/designs/check_partition.json: build/stamps/eco-tree
 	cd $(ECO_TREE) && python3 -m model.gen_cases && python3 -m model.gen_cases --check
 	python3 flow/eco_design.py $(ECO_TREE) build/eco/check_partition.json
 
+# The top's design description in the copy, for the decoder with the ECO partition
+build/eco/ldpc_decoder.json: $(ECO_TREE)/designs/check_partition.json flow/eco_design.py
+	python3 flow/eco_design.py $(ECO_TREE) $@ ldpc_decoder
+
 check_partition_eco-synth: $(ECO_OUT)/synth.v
 
 $(ECO_OUT)/synth.v: $(ECO_TREE)/designs/check_partition.json $(VIEWS) $(SYNTH_LIBS)
@@ -242,8 +246,9 @@ check_partition_eco-signoff: $(ECO_OUT)/finish.odb
 # The decoder with the ECO partition in all four places: the top's frozen database with the ECO's views,
 # scan shift through the ECO netlist's chains, and flat timing from the sign-off outputs.
 .PHONY: ldpc_decoder_eco-signoff check_partition_eco-scan_shift flat_timing_eco
-ldpc_decoder_eco-signoff: $(ECO_OUT)/finish.odb
-	signoff run signoff/ldpc_decoder_eco.toml -j $(NUM_THREADS) -D check_dir=$(ECO_OUT) $(SIGNOFF_FLAGS) \
+ldpc_decoder_eco-signoff: $(ECO_OUT)/finish.odb build/eco/ldpc_decoder.json
+	signoff run signoff/ldpc_decoder_eco.toml -j $(NUM_THREADS) -D check_dir=$(ECO_OUT) \
+		-D design_file=build/eco/ldpc_decoder.json $(SIGNOFF_FLAGS) \
 		--out build/signoff/ldpc_decoder_eco
 
 check_partition_eco-scan_shift: $(ECO_OUT)/finish.odb
@@ -253,6 +258,18 @@ flat_timing_eco: $(VIEWS)
 	python3 flow/flat_timing.py --threads 1 --sessions 4 --reports build/flat_timing_eco \
 		--check_partition build/signoff/check_partition_eco --symbol_partition build/signoff/symbol_partition \
 		--ldpc_decoder build/signoff/ldpc_decoder_eco
+
+# HAND-OFF
+# Each design's views in build/handoff/frozen and build/handoff/eco, from the finished levels and their
+# sign-off runs (flow/handoff/build.sh); nothing of it is committed.
+.PHONY: handoff handoff_frozen handoff_eco
+handoff: handoff_frozen handoff_eco
+
+handoff_frozen:
+	NUM_THREADS=$(NUM_THREADS) flow/handoff/build.sh frozen
+
+handoff_eco:
+	NUM_THREADS=$(NUM_THREADS) flow/handoff/build.sh eco
 
 # Slack of the stage after the pair minimum in the frozen database, at SS on extracted wires
 pair_stage_slack: $(ECO_FROZEN_DIR)/finish.odb

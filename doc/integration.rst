@@ -101,3 +101,58 @@ The SRAM power is taken at full load from the stated figures: 1.2 mW per
 every level reads run-time copies of those views with the internal energy set
 to zero and the timing unchanged. The copies keep the kit's leakage of
 128.9 uW per macro, which the power figures therefore include.
+
+Sign-off's macro power figure is the stated figure of each macro plus its
+leakage from that view and the switching power of the nets it drives. For a
+check-node partition the stated 5.1 mW (six 32x46 store macros at 0.5 mW and
+three 64x64 FIFO macros at 0.7 mW) becomes 6.35 mW: 1.16 mW of leakage (nine
+macros at 128.9 uW) and 0.09 mW on the macros' output nets. For the symbol
+partition the stated 19.2 mW (sixteen 128x64 at 1.2 mW) becomes 21.52 mW:
+2.06 mW of leakage and 0.26 mW of output switching. The static IR-drop
+analysis places the same powers at the macros, stated figures included (a
+32x46 store macro draws 0.630 mW there).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both designs: ``build/handoff/frozen``
+for the frozen design and ``build/handoff/eco`` for the design with the late
+ECO's check-node partition in all four places. Each has a folder per level
+and a ``MANIFEST.txt`` that lists every file with its size and purpose. The
+views come from the finished levels and their sign-off runs, which must exist
+first (``make signoff``); the script is ``flow/handoff/build.sh``.
+
+======================  ===============================================================
+View                    What it is for, and how it was made
+======================  ===============================================================
+``LEVEL.odb``           OpenROAD database of the finished level, for ECOs and queries.
+``LEVEL.gds``           Layout from the finish stage. The kit's register files and RAMs
+                        have no layout, so their cells are empty in it.
+``LEVEL.lef``           Abstract (outline, pins, blockages) from ``write_abstract_lef``.
+``LEVEL_CORNER.lib``    Timing model at SS, TT and FF from ``write_timing_model``, one
+                        corner a session, on the extracted wires and with the clock
+                        port undriven. The partitions' models come from their finish
+                        stage; the top's from the hand-off, with the partitions'
+                        models inside.
+``LEVEL.v``             Gate netlist of the finished level.
+``LEVEL_CORNER.spef``   Extracted wires from the level's sign-off run, per corner. The
+                        top's holds its own nets; each partition's serves every copy.
+``LEVEL.MODE.sdc``      The mode's constraints as OpenSTA reads them on the finished
+                        level, written by ``write_sdc``: the port budgets count from a
+                        named reference register, resolved against the built tree, so
+                        no other file is needed to read them.
+``LEVEL.budgets.sdc``   A partition's port budgets alone (func), from that file.
+``LEVEL.pins.tsv``      Pin order: every port's edge, layer and position, edge by edge.
+======================  ===============================================================
+
+What the views leave out:
+
+- The register files and RAMs have one typical timing view in the kit. Every
+  corner uses it, behind a 10% derate each way in the constraints, so timing
+  through the macros at SS and FF is an estimate, and so is their power.
+- A timing model gives the partition's paths at its pins only; paths inside
+  are signed off in the partition's own run. The whole decoder is timed flat
+  with ``make flat_timing`` (``make flat_timing_eco`` for the ECO design).
+- The SDC files name cells of the finished netlists (the reference registers),
+  so they serve those netlists only.
+- No antenna information: the kit states no antenna rules.

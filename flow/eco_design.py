@@ -1,8 +1,10 @@
 """Write the ECO's design description from the patched copy of the sources.
 
 Sign-off reads every path from the project's root, so each file of the copy's
-designs/check_partition.json is given with the copy's folder in front, and each bench
-run reads its cases from the copy.
+designs/LEVEL.json (check_partition unless a level is named) is given with the copy's
+folder in front, and each bench run reads its cases from the copy.
+
+Usage: python3 flow/eco_design.py TREE OUT_JSON [LEVEL]
 """
 import json
 import sys
@@ -11,7 +13,8 @@ from pathlib import Path
 
 def main():
     tree, out = Path(sys.argv[1]), Path(sys.argv[2])
-    design = json.loads((tree / "designs" / "check_partition.json").read_text())
+    level = sys.argv[3] if len(sys.argv) > 3 else "check_partition"
+    design = json.loads((tree / "designs" / f"{level}.json").read_text())
 
     def moved(path):
         if not (tree / path.split("*")[0]).exists() and "*" not in path:

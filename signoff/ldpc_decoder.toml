@@ -1,11 +1,13 @@
 # The floorplan writes the bump points, and the finish stage stops when this copy differs from them.
 include = ["signoff/ldpc_decoder.limits.toml", "signoff/ldpc_decoder.sources.toml"]
-design = "designs/ldpc_decoder.json"
+design = "$design_file"
 # The flat top holds all five partitions, about five times the largest one, so tools get three times the time.
 patience = 3
 
-# The check-node partition's build; the late ECO's configuration (ldpc_decoder_eco.toml) names its own.
+# The design description and the check-node partition's build; the late ECO's configuration
+# (ldpc_decoder_eco.toml) names its own.
 [vars]
+design_file = "designs/ldpc_decoder.json"
 check_dir = "build/check_partition"
 
 # The synth stage writes the netlist, the finish stage the database and GDS.
