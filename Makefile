@@ -102,7 +102,7 @@ PREVIOUS_finish := eco.odb
 SESSIONS_eco := flow/partition/extract.tcl flow/partition/eco_check.tcl
 SESSIONS_finish := flow/partition/view.tcl
 SESSIONS_ldpc_decoder_global_route := flow/ldpc_decoder/one_corner.tcl
-SESSIONS_ldpc_decoder_eco := flow/partition/extract.tcl
+SESSIONS_ldpc_decoder_eco := flow/partition/extract.tcl flow/ldpc_decoder/eco_budgets.tcl flow/ldpc_decoder/budgets.tcl
 
 stage_inputs = build/$(1)/$(PREVIOUS_$(2)) $(wildcard flow/lib.tcl flow/scan.tcl flow/route_lib.tcl flow/pins/* flow/$(1)/setup.tcl flow/$(1)/lib.tcl flow/partition/$(2).tcl) \
 	flow/$(1)/$(2).tcl $(wildcard constraints/$(1).*.sdc) $(VIEWS) \

@@ -45,34 +45,10 @@ set cells {}
 foreach inst [[block] getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-# Frozen cells keep their place and size: repair may buffer their nets but not resize them, since a
-# resized cell is legalized again and [frozen] placement counts every frozen cell that moves. The
-# ECO's own cells are those of the patch.
-package require json
-set stream [open $eco_dir/patch.json]
-set patch [json::json2dict [read $stream]]
-close $stream
-set own {}
-foreach cell [dict get $patch cells] {
-  dict set own [dict get $cell name] 1
-}
-foreach register [dict get $patch registers] {
-  if {[dict get $register added]} {
-    dict set own [dict get $register name] 1
-  }
-}
-set kept 0
-foreach inst [[block] getInsts] {
-  set master [$inst getMaster]
-  if {![dict exists $own [$inst getName]] && ![$master isBlock] && ![$master isFiller] &&
-      [$master getType] ne "CORE_WELLTAP"} {
-    $inst setDoNotTouch 1
-    incr kept
-  }
-}
-set stream [open $file a]
-puts $stream "repair: $kept frozen cells kept from resizing"
-close $stream
+# Frozen cells keep their place: repair may buffer their nets and resize a few, but every cell that was
+# there before repair is locked in legalization, since [frozen] placement counts every frozen cell that
+# moves. (Marking the frozen cells dont-touch stopped hold repair: RSZ-3006, no buffer ahead of a
+# dont-touch load.)
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -start_incremental
@@ -81,15 +57,11 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 15 -repair_tns 100
 allow_hold_cells
 repair_timing -hold -hold_margin 10 -setup_margin 15
-foreach inst [[block] getInsts] {
-  $inst setDoNotTouch 0
-}
 
 set locked {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -101,8 +73,12 @@ foreach inst $locked {
 check_placement -verbose
 
 set changed {}
+set resized 0
 foreach inst [[block] getInsts] {
   set name [$inst getName]
+  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
   if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -120,6 +96,6 @@ foreach net [dict values $changed] {
 }
 global_route -end_incremental -congestion_report_file $eco_dir/reports/congestion_repair.rpt
 set stream [open $file a]
-puts $stream "repair: [expr {[llength [[block] getInsts]] - [dict size $cells]}] cells added, [dict size $changed] nets routed again"
+puts $stream "repair: [expr {[llength [[block] getInsts]] - [dict size $cells]}] cells added, $resized resized in place, [dict size $changed] nets routed again"
 close $stream
 write_db $eco_dir/repaired.odb

@@ -16,25 +16,36 @@ set file [report_file $level eco.rpt]
 exec -ignorestderr env LEVEL=$level STAGE=route SPEF=$spef openroad -no_init -no_splash -exit \
   -threads $thread_count -log build/$level/logs/eco.route_extract.log flow/partition/extract.tcl > /dev/null
 
+# The partitions' output hold budgets at SS, in a session of that corner (flow/ldpc_decoder/eco_budgets.tcl),
+# which writes the top with any budget repair and lists the nets that it left to route.
+set budgets_db build/$level/eco_budgets.odb
+exec -ignorestderr env LEVEL=$level SPEF=$spef OUT=$budgets_db openroad -no_init -no_splash -exit \
+  -threads $thread_count -log build/$level/logs/eco.budgets.log flow/ldpc_decoder/eco_budgets.tcl > /dev/null
+set stream [open $budgets_db.nets]
+set budget_nets [lsearch -all -inline -not [split [read $stream] \n] ""]
+close $stream
+
 read_platform
 read_corners $corners
 read_partition_views $corners
 if {[llength $timed_partitions] != [llength $partitions]} {
   error "repair needs the partitions' timing views, and only '$timed_partitions' have one for $corners"
 }
-read_db [stage_file $level route]
+read_db $budgets_db
 set ::clock_tree_built 1
 read_spef $spef
 read_repair_constraints $sdc
 unset_case_analysis [get_ports scan_en]
 add_shift_axi_hold_budgets
+source flow/ldpc_decoder/budgets.tcl
+add_partition_output_hold_budgets $partition_views fast
 set_repair_rc
 set_wire_rc -clock -layer M5
 set_repair_cells
 
 set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-set stream [open $file w]
-puts $stream "routed, extracted, FF alone, with the shift budgets at the AXI inputs"
+set stream [open $file a]
+puts $stream "routed, extracted, FF alone, with the shift budgets at the AXI inputs and the partitions' output hold budgets"
 puts $stream [format "fast min worst_slack_ps %.1f" $hold_slack]
 close $stream
 report_checks -path_delay min -digits 1 > [report_file $level eco.fast.before.rpt]
@@ -91,6 +102,8 @@ if {$hold_slack < 5.0} {
   puts $stream [format "after repair, the new nets estimated: fast min worst_slack_ps %.1f" \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
   close $stream
+}
+if {$hold_slack < 5.0 || [llength $budget_nets] > 0} {
   # The route stage's settings: eight threads, at most sixteen passes
   set_thread_count 8
   set retried [detailed_route_retrying 3 -output_drc [report_file $level eco_drc.rpt] -droute_end_iter 16 -verbose 1]
