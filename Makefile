@@ -224,8 +224,11 @@ $(ECO_OUT)/finish.odb: $(ECO_FROZEN_DIR)/finish.odb $(ECO_FROZEN_DIR)/synth.v $(
 	FROZEN_DIR=$(ECO_FROZEN_DIR) ECO_DIR=$(ECO_OUT) $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.log \
 		flow/check_partition/late_eco.tcl
 	python3 flow/eco_except.py $(ECO_OUT)/reports/removed_cells.txt signoff/check_partition_eco.frozen.toml
-	ECO_DIR=$(ECO_OUT) FROM=placed TO=route $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.route.log \
+	ECO_DIR=$(ECO_OUT) FROM=placed TO=routed $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.route.log \
 		flow/check_partition/late_eco_full_route.tcl
+	ECO_DIR=$(ECO_OUT) FROM=routed TO=ported $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.ports.log \
+		flow/check_partition/late_eco_ports.tcl
+	$(call eco_route,ported,route)
 	$(ECO_IN_ROOT) STAGE=route SPEF=build/check_partition/route.spef $(ECO_SESSION) \
 		-log build/check_partition/logs/late_eco.extract.log flow/partition/extract.tcl
 	ECO_DIR=$(ECO_OUT) $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.repair.log flow/check_partition/late_eco_repair.tcl

@@ -58,3 +58,83 @@ symbol, FF         155.98  160.57  163.89  166.07  168.18  169.47  172.06
 The top's clock stage reads the transition that its drivers give each
 partition's clock pin at each corner (12 to 36 ps at SS) and takes the
 latency from the table.
+
+Top on the new views
+--------------------
+
+``make ldpc_decoder-finish`` (6c36ab9) rebuilt the top from its floorplan,
+since the partitions' views and latency tables are its inputs. The clock stage
+balanced on the measured latency: 10 buffers ahead of the top's own tree, 0 to
+6 ahead of the partition branches; after the stage's repair the partitions'
+registers sat 15 to 33 ps before the top's mean at SS and 4 to 12 ps after it
+at FF (placement estimates; no count of buffers balances both corners, since
+the channel wires scale apart from the buffers). Global route +2.5 ps setup
+and +15.0 ps hold after repair (-24.6 before), no overflow; detailed route 0
+markers; the ECO stage read +12.6 ps of hold at FF and repaired nothing.
+
+Its sign-off run passed every check up to DRC, which was stopped when flat
+timing showed the top's side of some partition budgets broken.
+
+Flat timing of that build
+-------------------------
+
+``python3 flow/flat_timing.py --sessions 2`` on the sign-off outputs:
+
+======  ======  ==========  ==========  ==================================
+Mode    Corner  Setup WNS   Hold WNS    Broken budgets
+======  ======  ==========  ==========  ==================================
+func    SS      +19.6 ps    +26.1 ps    12 (least -33.8 ps)
+func    FF      +269.8 ps   +3.1 ps     6 (least -11.5 ps)
+shift   SS      +923.7 ps   +24.5 ps    12
+shift   FF      +963.4 ps   +3.1 ps     6
+======  ======  ==========  ==========  ==================================
+
+Setup had gone from -20.8 to +19.6 ps at SS: the top's input ports now count
+from a flat mean that the top's registers share. Every broken budget was an
+output hold budget of a partition into the top's own cells: the symbol
+partition's ``seq_status_*`` pins into the sequencer's registers (0.2 ps of
+wire, no logic), and ``u_check2``'s ``scan_out`` pins into the top's chains.
+
+The cause is the clock balance at SS. Timed on the routed top with sign-off's
+SPEF, one corner a session, the pin arrival midpoint plus the measured latency
+gives each partition's mean within 0.5 ps of flat timing's (check partitions
+481.7 to 499.8 ps, symbol partition 500.2 ps at SS; 317.1 to 324.5 ps at FF),
+and the top's own registers' mean is 525.2 ps at SS and 322.6 ps at FF: the
+top's registers are clocked 25 to 44 ps after the partitions' at SS, and with
+them at FF. A partition's output may change from its late reference on, so
+the top's registers that capture straight from a partition pin miss that
+budget at SS.
+
+Fix (545e3cf): the top's side of each partition output budget is a hold
+constraint in the top's ECO stage (``flow/ldpc_decoder/budgets.tcl``): a
+minimum input delay at every partition output that feeds the top's cells, at
+the partition's late reference (late clock arrival at its pin plus 1.05 times
+its measured latency, 3 to 5 ps before flat timing's figure). A first session
+at SS alone (``eco_budgets.tcl``) repairs hold against them, and the session
+at FF that follows adds them at FF. No budget was changed.
+
+Top with the budgets held
+-------------------------
+
+``make ldpc_decoder-finish`` (545e3cf) redid the ECO and finish stages: 74
+partition outputs held; SS worst -52.4 ps before repair, 14 delay cells, +20.9
+ps after (estimated wires); FF -5.6 ps, 1 cell, +12.6 ps; the ECO route left 0
+markers. 8,174 cells.
+
+Flat timing of that top (same partitions), ``flow/flat_timing.py``:
+
+======  ======  ==========  ==========  =============  ============
+Mode    Corner  Setup WNS   Hold WNS    Least budget   Broken
+======  ======  ==========  ==========  =============  ============
+func    SS      +19.6 ps    +26.4 ps    +41.6 ps       0
+func    FF      +269.6 ps   +3.1 ps     +32.5 ps       0
+shift   SS      +923.7 ps   +26.0 ps    +41.6 ps       0
+shift   FF      +963.4 ps   +3.1 ps     +32.5 ps       0
+======  ======  ==========  ==========  =============  ============
+
+**Flat timing passed** in both modes at both corners with no broken budget.
+The worst setup path is inside the symbol partition
+(``u_control.write_rotation[17]`` to a lane's register file, +19.6 ps); the
+worst hold is inside the check-node partitions
+(``fifo_write_data[57]`` to a FIFO register file, +3.1 ps at FF, the
+partition's own sign-off figure).

@@ -86,6 +86,20 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-24  87822ba  all, flat         sign-off    -20.8  -41   +0.8                  60 symbol input budgets broken at FF
 12-24  077437f  check_partition   ECO route                                      stopped: 5,697 markers after an in-session retry
 12-24  a96412f  check_partition   ECO route                                      1,095 markers in a new session; ended with it
+12-24  6c36ab9  check_partition   finish                                         views on the extracted wires (0-ohm vias before)
+12-24  6c36ab9  symbol_partition  finish                                         views on the extracted wires
+12-24  6c36ab9  check_partition   sign-off    +40.1  0     +3.1   0         0    SIGNOFF PASS on the new limits and views
+12-24  6c36ab9  symbol_partition  sign-off    +19.6  0     +10.2  0         0    SIGNOFF PASS on the new limits and views
+12-24  6c36ab9  ldpc_decoder      clock       +6.6   0     +13.0                 balanced on measured latency; 10 top buffers
+12-24  6c36ab9  ldpc_decoder      gl. route   +2.5   0     +15.0  0              -24.6 ps before repair
+12-24  6c36ab9  ldpc_decoder      route                                     0    ECO stage +12.6 ps at FF, nothing repaired
+12-24  6c36ab9  ldpc_decoder      sign-off                                       all passed to LVS; stopped in DRC (top to change)
+12-24  6c36ab9  all, flat         sign-off    +19.6  0     +3.1                  18 output hold budgets broken (12 SS, 6 FF)
+12-24  72c5467  check_partition   ECO route                                 0    whole placement from no wires; +26.5 / -35.6 ps
+12-24  72c5467  check_partition   ECO repair                                     stopped: RSZ-3006, dont-touch frozen loads
+12-24  545e3cf  check_partition   ECO repair               +6.7             0    setup -112.6 ps: hold cells legalized away
+12-24  545e3cf  ldpc_decoder      eco                      +12.6             0    74 budgets held; 14 cells at SS, 1 at FF
+12-24  545e3cf  all, flat         sign-off    +19.6  0     +3.1                  PASSED: no broken budget, least +32.5 ps
 =====  =======  ================  ==========  =====  ====  =====  ========  ===  ==================================
 
 Records: ``synthesis.rst`` (cell counts and the list depth), ``placement.rst``
@@ -102,8 +116,10 @@ timing of those outputs in both modes), ``partition_rebuild.rst`` (the
 partitions' second build and the ECO stage), ``partition_third_build.rst``
 (the partitions' third build, with the estimate scaled to extraction), ``fourth_build.rst``
 (every level signed off, with flat timing and scan shift), ``top_fix.rst`` (the top's
-open sign-off items closed) and ``late_eco.rst`` (the pair offset ECO on the
-check partition). Pictures of
+open sign-off items closed), ``late_eco.rst`` (the pair offset ECO on the
+check partition) and ``fifth_build.rst`` (views on the extracted wires, the top
+balanced on measured latency, the partitions' output budgets held at the top,
+flat timing passed). Pictures of
 the placed levels: ``check_partition_place.png``, ``symbol_partition_place.png``
 and ``ldpc_decoder_place.png``; of the finished levels of the fourth build,
 from their GDS: ``check_partition_route.png``, ``symbol_partition_route.png``

@@ -45,10 +45,23 @@ set cells {}
 foreach inst [[block] getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-# Frozen cells keep their place: repair may buffer their nets and resize a few, but every cell that was
-# there before repair is locked in legalization, since [frozen] placement counts every frozen cell that
-# moves. (Marking the frozen cells dont-touch stopped hold repair: RSZ-3006, no buffer ahead of a
-# dont-touch load.)
+# Frozen cells keep their place: repair may buffer their nets and resize a few, but every frozen cell is
+# locked in legalization, since [frozen] placement counts every frozen cell that moves. (Marking the
+# frozen cells dont-touch stopped hold repair: RSZ-3006, no buffer ahead of a dont-touch load.) The
+# patch's own cells may move to make room for the repair's cells.
+package require json
+set stream [open $eco_dir/patch.json]
+set patch [json::json2dict [read $stream]]
+close $stream
+set own {}
+foreach cell [dict get $patch cells] {
+  dict set own [dict get $cell name] 1
+}
+foreach register [dict get $patch registers] {
+  if {[dict get $register added]} {
+    dict set own [dict get $register name] 1
+  }
+}
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -start_incremental
@@ -61,7 +74,7 @@ repair_timing -hold -hold_margin 10 -setup_margin 15
 set locked {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $cells $name] && ![dict exists $own $name] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -71,6 +84,13 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+set moved_own 0
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $own $name] && [lindex [dict get $cells $name] 1] ne [$inst getLocation]} {
+    incr moved_own
+  }
+}
 
 set changed {}
 set resized 0
@@ -96,6 +116,6 @@ foreach net [dict values $changed] {
 }
 global_route -end_incremental -congestion_report_file $eco_dir/reports/congestion_repair.rpt
 set stream [open $file a]
-puts $stream "repair: [expr {[llength [[block] getInsts]] - [dict size $cells]}] cells added, $resized resized in place, [dict size $changed] nets routed again"
+puts $stream "repair: [expr {[llength [[block] getInsts]] - [dict size $cells]}] cells added, $resized resized in place, $moved_own of the patch's cells moved in legalization, [dict size $changed] nets routed again"
 close $stream
 write_db $eco_dir/repaired.odb

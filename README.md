@@ -8,50 +8,56 @@ level (`ldpc_decoder`) with four copies of a check-node partition
 (`check_partition`) and one symbol partition (`symbol_partition`), 57 SRAM
 macros in all.
 
-<img src="runs/ldpc_decoder_route.png" width="300" alt="Finished top level">
-<img src="runs/check_partition_route.png" width="150" alt="Routed check-node partition">
-<img src="runs/symbol_partition_route.png" width="135" alt="Routed symbol partition">
+<img src="runs/ldpc_decoder_floorplan.png" width="260" alt="Finished top level: partitions, staging macros, top cells and the top's own signal wires">
+<img src="runs/check_partition_route.png" width="130" alt="Routed check-node partition">
+<img src="runs/symbol_partition_route.png" width="118" alt="Routed symbol partition">
 
-Every level is **signed off** (`signoff run`, SIGNOFF PASS): the partitions'
-fourth build (scripts of 74c7273) and the top on their views (87822ba),
-`runs/fourth_build.rst`. Check-node partition +40.1 / +3.1 ps of setup and
-hold, symbol partition +19.6 / +10.2 ps, top +34.7 / +10.4 ps (timed with the
-partitions' views); no router marker; DRC clean (the top on 256 of its 1,280
-windows) and LVS passes at every level; static IR drop 0.697%, 0.636% and
-1.558%, summed 2.250% against 3%. The top's first whole run passed every
-check but ended FAIL on two pending rows that it had read at its start; the
-second, after they were removed, ended SIGNOFF PASS. Flat timing across the
-levels, the project's own check, still misses: setup -20.8 ps at SS on the
-top's input ports, and 60 of the symbol partition's input hold budgets at FF
-by up to 9.0 ps. The late ECO is not finished. Each open item stands in
-`signoff/pending`, among them the check-node partition's size, 2.8 times the
-plan (see `runs/synthesis.rst`).
+The first picture is the finished top (`make ldpc_decoder-picture`): the five
+partitions (blue), the staging RAMs (orange), the top's cells and its own
+signal wires by layer, without the M5 to M9 supply mesh that covers the GDS.
+The other two are the partitions' routing layers from their GDS.
+
+**State (fifth build, `runs/fifth_build.rst`).** The partitions (scripts of
+6c36ab9: their finish stage redone, timing views now on the extracted wires)
+each end **SIGNOFF PASS**. The top was rebuilt on those views and balanced on
+the partitions' measured clock latency; with its side of the partitions'
+output hold budgets repaired in its ECO stage (545e3cf), **flat timing of the
+frozen design passes** in func and shift at SS and FF with no broken budget
+(setup +19.6 ps, hold +3.1 ps, least budget margin +32.5 ps). TOP_SIGNOFF_LINE
+
+The views of the fourth build understated every delay inside the partitions:
+they were extracted in the view's session without the via resistances that the
+flow's own extraction sets (every via 0 ohm). The symbol partition's registers
+read 148 ps after a sharp clock edge there and 245 ps on the extracted SPEF,
+the same as sign-off's. That, and the top's balance against the views'
+insertion delay, was the cause of the fourth build's flat misses.
 
 The late change (PAIR_OFFSET on the pair minimum of each merge tree) is an
 ECO on the frozen check-node partition. Its RTL, model, bench and
 specification changes are patches in `eco/`, which `make eco-tree` applies to
 a copy in `build/eco/tree`; `make check_partition_eco` patches a copy of the
-frozen database, and `signoff/check_partition_eco.toml` signs it off to the
-same limits. On the frozen partition the patch adds 6,083 cells and removes
-3,467, and the placed netlist is proved equal to the patched RTL's netlist,
-but its detailed route has not yet finished (`runs/late_eco.rst`). On the
-fourth build the route stopped with DRT-1231 at an unchanged flop's scan-in
-pin (pair_partial_q[13]/SI); a second attempt in the same session got past
-the pin but stalled near 5,700 markers after ten passes. Each attempt now has
-a session of its own: the second session, with that flop's wires destroyed,
-passed the pin and fell to 1,095 markers after twelve passes, and was still
-routing when this session's runs ended.
+frozen database (6,083 cells added, 3,467 removed, the 15 new registers put
+on the scan chains) and routes the whole placement from no wires, every frozen
+cell in place, as the frozen flow routes. ECO_LINE
 
 The RTL is frozen at commit e98877d. Later RTL changes need a reason from a
 report, a review or a failing test. The outlines that the utilization targets
-gave are the dies below, and their areas stand as goals in each level's
-sign-off configuration.
+gave are the dies below; their areas are the `die_area_um2` goals of the
+specification's limits.
 
 | Level | Die | Core | Die area |
 |---|---|---|---|
 | check_partition | 100.008 x 197.916 um | 97.848 x 195.750 um | 19,793 um2 |
 | symbol_partition | 89.208 x 176.280 um | 87.048 x 173.880 um | 15,726 um2 |
 | ldpc_decoder | 313.200 x 396.360 um | 313.200 x 396.090 um | 124,140 um2 |
+
+The centre column above the symbol partition (113.2 x 110.0 um, 12,452 um2)
+is an open area that the outlines leave: two check-node partitions stacked on
+each side set the die's height, and the top's logic and staging stand south
+of the symbol partition by the data flow. It holds no cell and no row, only
+the M5 to M9 supply straps (`make targets`). It is no channel: every channel,
+a gap between facing partition edges or between a partition edge and the die
+edge, is at most 11.988 um.
 
 ## Targets
 
@@ -118,13 +124,17 @@ Other targets:
 | `make cases` | test cases from the reference model |
 | `make LEVEL-STAGE` | one stage of one level and those before it: synth, floorplan, place, clock, global_route, route, eco, finish |
 | `make LEVEL-signoff`, `make signoff` | `signoff run` on one level, or every level from a clean checkout, partitions first, then the project's own checks |
-| `make LEVEL-picture` | the finished layout's routing layers as a PNG |
+| `make LEVEL-picture` | a partition's routing layers from its GDS, or the top's floorplan with its own signal wires, as a PNG |
 | `make LEVEL-place-timing` | placed timing at the slow and fast corners |
 | `make early` | `signoff run --early` on every level |
 | `make flat_timing` | flat timing of all levels from their sign-off outputs, with the partitions' port budgets |
 | `make four_state` | four-state reset simulation in Icarus |
 | `make targets` | utilization, outlines, SLVT share and top channels of the finished levels, and the summed IR drop |
 | `make scan_shift` | scan shift simulation of every chain in each level's final netlist, in Icarus |
+| `make channels_test` | the channel target seen to fail: the top with the symbol partition moved 2.016 um |
+| `make check_partition_eco`, `make check_partition_eco-signoff` | the late ECO on the frozen check-node partition, and its sign-off |
+| `make ldpc_decoder_eco-signoff`, `make flat_timing_eco`, `make check_partition_eco-scan_shift` | the decoder with the ECO partition in all four places: the top's sign-off on the ECO views, flat timing, scan shift of the ECO netlist |
+| `make handoff` | hand-off views of the frozen and the ECO design in `build/handoff/` (see `doc/integration.rst`) |
 
 A stage is redone when the content of its inputs changes. Results go to
 `build/`, which may be a link to a cache folder.
