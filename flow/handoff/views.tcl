@@ -21,8 +21,10 @@ proc load_level {corner} {
   read_platform
   read_corners [list $corner]
   if {$level eq "ldpc_decoder"} {
-    source flow/ldpc_decoder/setup.tcl
-    read_partition_views [list $corner]
+    # The top's setup reads its partitions' views itself unless corners is set; it runs at the global level.
+    set ::corners [list $corner]
+    uplevel #0 {source flow/ldpc_decoder/setup.tcl}
+    uplevel #0 [list read_partition_views [list $corner]]
   }
   read_db $::env(DATABASE)
   read_spef $spef_dir/[dict get $spef_names $corner].spef
