@@ -160,7 +160,7 @@ ECO_TREE := build/eco/tree
 ECO_FROZEN_DIR ?= build/check_partition
 ECO_OUT := build/check_partition_eco
 
-.PHONY: eco-tree check_partition_eco-synth check_partition_eco check_partition_eco-signoff pair_stage_slack
+.PHONY: eco-tree check_partition_eco-synth check_partition_eco check_partition_eco-signoff pair_stage_slack pair_stage_slack_eco
 
 eco-tree: $(ECO_TREE)/designs/check_partition.json
 
@@ -274,10 +274,15 @@ handoff_frozen:
 handoff_eco:
 	NUM_THREADS=$(NUM_THREADS) flow/handoff/build.sh eco
 
-# Slack of the stage after the pair minimum in the frozen database, at SS on extracted wires
+# Slack of the stage after the pair minimum, at SS on extracted wires: the frozen database against the
+# 350 ps reserve, the ECO's against 0 (pair_stage_slack_eco).
 pair_stage_slack: $(ECO_FROZEN_DIR)/finish.odb
 	FROZEN_DIR=$(ECO_FROZEN_DIR) openroad -no_init -no_splash -exit -threads $(NUM_THREADS) \
 		-log build/eco/pair_stage_slack.log flow/check_partition/pair_stage_slack.tcl
+
+pair_stage_slack_eco: $(ECO_OUT)/finish.odb
+	FROZEN_DIR=$(ECO_OUT) RESERVE_PS=0 OUT=build/eco/pair_stage_slack_eco.rpt openroad -no_init -no_splash -exit \
+		-threads $(NUM_THREADS) -log build/eco/pair_stage_slack_eco.log flow/check_partition/pair_stage_slack.tcl
 
 # CHECKS
 cases:
@@ -382,7 +387,9 @@ $(LEVELS:%=%-signoff): %-signoff: %-finish
 ldpc_decoder-signoff: $(PARTITIONS:%=%-signoff)
 
 signoff: $(LEVELS:%=%-signoff) check_partition_eco-signoff
-	$(MAKE) -k targets flat_timing scan_shift pair_stage_slack
+	$(MAKE) ldpc_decoder_eco-signoff
+	$(MAKE) -k targets flat_timing scan_shift pair_stage_slack flat_timing_eco check_partition_eco-scan_shift \
+		pair_stage_slack_eco
 
 # Flat timing of the whole decoder from every level's sign-off output. A
 # development run (FLAT_DEVELOPMENT=1) takes placed databases from

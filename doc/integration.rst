@@ -137,6 +137,8 @@ View                    What it is for, and how it was made
 ``LEVEL.v``             Gate netlist of the finished level.
 ``LEVEL_CORNER.spef``   Extracted wires from the level's sign-off run, per corner. The
                         top's holds its own nets; each partition's serves every copy.
+                        The kit's extraction rules have one RC corner, so the three
+                        files of a level hold the same wires.
 ``LEVEL.MODE.sdc``      The mode's constraints as OpenSTA reads them on the finished
                         level, written by ``write_sdc``: the port budgets count from a
                         named reference register, resolved against the built tree, so

@@ -209,3 +209,46 @@ its markers fell 13,946, 4,726, 3,923, 2,120, 1,694, 1,524, 1,444, 1,410,
 session's runs ended, so no finished ECO database exists yet. The slowing
 fall points at the ECO's crowded regions; the marker report that a finished
 route writes will tell.
+
+Fifth build: the whole placement routed from no wires
+-----------------------------------------------------
+
+The incremental route never finished, so ``make check_partition_eco`` now
+routes the ECO placement as the frozen flow routes a partition
+(``late_eco_full_route.tcl``, 72c5467): every cell locked in place, every
+signal wire destroyed (71,143 nets), global route on M2 to M6 with the frozen
+stage's adjustment of 0.25, then detailed route on eight threads. The same
+run first gave the 15 added registers their scan twins and put each in the
+chain ahead of the nearest frozen scan flop (0.4 to 1.4 um away), and wrote
+the 3,467 removed cells for the sign-off configuration's ``[frozen]`` except
+list (``flow/eco_except.py``).
+
+Global route: no overflow (M2 45.8%, M3 52.3% of capacity). Detailed route:
+17,767, 3,476, 2,941, 809, 424, 139, 138, 108, 97, 82, 17, 2, 2 and **0**
+markers in 14 passes, 50 minutes, 23.6 GB at its peak. Extracted: setup
++26.5 ps at SS, hold -35.6 ps at FF (TNS -295 ps), one slew pin.
+
+Repair on the extracted route, three tries:
+
+- With the frozen cells marked dont-touch (to keep them from being resized
+  and legalized again), hold repair stopped::
+
+      [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin '_084232_/A' is dont_touch. Cannot insert a buffer.
+      [ERROR RSZ-3006] Failed to insert buffer before loads for net net2129
+
+  Instead, every frozen cell is locked in legalization (none was resized).
+- With every cell that stood before repair locked, repair added 91 cells
+  and 155 nets were routed again (0 markers), but setup then missed by
+  121.8 ps at SS: ``cfg_word[2]`` to ``g_unit[0].u_unit.pair_offset[2]``
+  through four HB1 delay cells of about 100 ps each on 6 fF wires, where
+  repair's estimate had been about 25 ps each. The patch's own cells were
+  then left free to move in legalization (79 moved, 309 nets again); setup
+  still missed by 98 ps on the same three paths.
+- The cause is placement: late_eco.tcl puts each added cell at the mean of
+  its neighbours, and the three new pair-offset registers of unit 0, whose D
+  comes straight from a ``cfg_word`` pin, landed deep in their unit, so their
+  inputs crossed the partition. The frozen partition keeps its port registers
+  in a fence along the pin edge. ``late_eco_ports.tcl`` (7e1515f) now moves
+  each such register beside its pin into that fence after the full route,
+  clocked from the nearest frozen register there; 11 nets were routed again
+  (223, 71, 72, 5, 1 and 0 markers).

@@ -13,19 +13,19 @@ check_partition,synth_cells,67354
 check_partition,timed_endpoints,36664
 check_partition,wire_length_um,407263
 ldpc_decoder,bench_throughput_mbps,3846
-ldpc_decoder,cell_area_um2,1139.32
+ldpc_decoder,cell_area_um2,1150.16
 ldpc_decoder,core_area_um2,124055
 ldpc_decoder,die_area_um2,124140
 ldpc_decoder,excepted_endpoints,24
 ldpc_decoder,exceptions,6
-ldpc_decoder,hold_slack_ns,0.010374
+ldpc_decoder,hold_slack_ns,0.012556
 ldpc_decoder,max_delays_ns,1
 ldpc_decoder,period_ns,1
-ldpc_decoder,power_mw,196.928
-ldpc_decoder,setup_slack_ns,0.034698
+ldpc_decoder,power_mw,196.993
+ldpc_decoder,setup_slack_ns,0.042186
 ldpc_decoder,synth_cells,5633
 ldpc_decoder,timed_endpoints,10758
-ldpc_decoder,wire_length_um,128417
+ldpc_decoder,wire_length_um,128402
 symbol_partition,bench_throughput_mbps,3846
 symbol_partition,cell_area_um2,3499.64
 symbol_partition,core_area_um2,15135.9

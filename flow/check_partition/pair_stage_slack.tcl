@@ -3,21 +3,22 @@ source flow/route_lib.tcl
 source flow/check_partition/setup.tcl
 
 # Setup slack of the stage after the pair minimum register in both merge trees of each unit, on the
-# frozen database's extracted wires at the slow corner alone. The pair offset's adder goes into this
-# stage by ECO, so it must keep 350 ps.
+# database's extracted wires (the ECO stage's eco.spef, flow/partition/extract.tcl) at the slow corner
+# alone. The pair offset's adder goes into this stage by ECO, so the frozen database must keep 350 ps
+# there (RESERVE_PS); the ECO database must keep a positive slack (RESERVE_PS=0).
+# Before the fifth build this script extracted again without the via resistances that extract.tcl
+# sets, so every via was 0 ohm and the slack read high.
 set frozen_dir $::env(FROZEN_DIR)
-set reserve_ps 350.0
+set reserve_ps [expr {[info exists ::env(RESERVE_PS)] ? $::env(RESERVE_PS) : 350.0}]
 read_platform
 read_corners {slow}
 read_db $frozen_dir/finish.odb
-set_platform_rc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_spef $frozen_dir/eco.spef
 set ::clock_tree_built 1
 read_sdc constraints/$level.view.sdc
 
 file mkdir build/eco
-set file build/eco/pair_stage_slack.rpt
+set file [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/eco/pair_stage_slack.rpt"}]
 set stream [open $file w]
 puts $stream "database $frozen_dir/finish.odb, corner slow, extracted parasitics"
 set missed 0

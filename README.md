@@ -23,7 +23,12 @@ each end **SIGNOFF PASS**. The top was rebuilt on those views and balanced on
 the partitions' measured clock latency; with its side of the partitions'
 output hold budgets repaired in its ECO stage (545e3cf), **flat timing of the
 frozen design passes** in func and shift at SS and FF with no broken budget
-(setup +19.6 ps, hold +3.1 ps, least budget margin +32.5 ps). TOP_SIGNOFF_LINE
+(setup +19.6 ps, hold +3.1 ps, least budget margin +32.5 ps), and the top's
+own run on that database ends **SIGNOFF PASS** (setup +42.2 ps, hold +12.6
+ps, DRC clean on the deck's 256 sampled windows, LVS, IR drop 1.558%; summed
+over the levels 2.114% and 2.250% against 3%). The frozen design is signed off
+at every level and flat. The thinnest margin is the check-node partition's
+hold at FF, +3.1 ps (inside the partition, the same figure flat).
 
 The views of the fourth build understated every delay inside the partitions:
 they were extracted in the view's session without the via resistances that the
@@ -67,29 +72,29 @@ SRAM timing and power rest on typical-only views and are estimates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Sign-off setup slack at SS, func, extracted | not negative | +40.1 ps (check), +19.6 ps (symbol), +34.7 ps (top, timed with the partitions' views) | 74c7273 (partitions) and 87822ba (top), `signoff run` of each level, `runs/fourth_build.rst` |
-| Sign-off hold slack, worst corner | not negative | +3.1 ps (check, FF), +10.2 ps (symbol, FF), +10.4 ps (FF, func and shift) (top) | 74c7273 and 87822ba, `signoff run` |
-| Shift mode setup at SS (100 MHz) | not negative | +3.64 ns (check), +3.63 ns (symbol) | 74c7273, `signoff run` |
-| Slew and capacitance limits | none over | none over at any level | 74c7273 and 87822ba, `signoff run` |
-| Partition port budgets, flat with extracted parasitics | held at every partition pin | 60 inputs of the symbol partition broken at FF in each mode (by up to 9.0 ps), none at SS; flat setup -20.8 ps at SS (top input ports, whose budgets count from the mean over every register when flat), hold +0.8 ps at FF | 74c7273 and 87822ba, `flow/flat_timing.py` on the sign-off outputs, `runs/fourth_build.rst` |
-| Skew at port registers | within 5% of the period or 30 ps of the mean | 8.6 ps (check), 18.3 ps (symbol), 18.9 ps (top) | 74c7273 and 87822ba, `signoff run` |
+| Sign-off setup slack at SS, func, extracted | not negative | +40.1 ps (check), +19.6 ps (symbol), +42.2 ps (top, timed with the partitions' views) | 6c36ab9 (partitions) and 545e3cf (top), `signoff run` of each level, `runs/fifth_build.rst` |
+| Sign-off hold slack, worst corner | not negative | +3.1 ps (check, FF; the thinnest margin), +10.2 ps (symbol, FF), +12.6 ps (top, FF, func and shift) | 6c36ab9 and 545e3cf, `signoff run` |
+| Shift mode setup at SS (100 MHz) | not negative | +3.64 ns (check), +3.63 ns (symbol), +923.7 ps (top) | 6c36ab9 and 545e3cf, `signoff run` |
+| Slew and capacitance limits | none over | none over at any level | 6c36ab9 and 545e3cf, `signoff run` |
+| Partition port budgets, flat with extracted parasitics | held at every partition pin | held at every pin in func and shift at SS and FF (least margin +41.6 ps at SS, +32.5 ps at FF); flat setup +19.6 ps at SS, hold +3.1 ps at FF | 6c36ab9 (partitions) and 545e3cf (top), `flow/flat_timing.py` on the sign-off outputs, `runs/fifth_build.rst` |
+| Skew at port registers | within 5% of the period or 30 ps of the mean | 8.6 ps (check), 18.3 ps (symbol), 22.3 ps (top) | 6c36ab9 and 545e3cf, `signoff run` |
 | Throughput, three-iteration codewords | at least 3,500 Mb/s | 3,846 Mb/s (1,065 cycles a codeword) | e98877d, bench run `workload` |
 | Cycles per iteration | at most 300 | held by an RTL assertion in every bench run | e98877d, `make bench` |
-| Check-node utilization and outline | 54%, 2:1, pin edge long | 54.6% at the floorplan (58.3% finished), 2.001:1, pins east | 74c7273, `make targets` |
-| Symbol utilization and outline | 48%, 1:2 | 48.9% at the floorplan (53.7% finished), 1:1.998 | 74c7273, `make targets` |
-| Top channels | at most 12 um | 11.988 um beside the symbol partition; the free area above it is 109.8 um wide | 87822ba, `make targets` |
-| SLVT share of cells | at most 25% per level | 0.5% (check), 0.5% (symbol), 0.8% (top) | 74c7273 and 87822ba, `make targets` |
-| Static IR drop per rail | 3% (0.75% per partition, 2.25% top) | 0.697% (check), 0.636% (symbol), 1.416% (VDD) and 1.558% (VSS) at the top; summed 2.113% (VDD) and 2.250% (VSS) | 74c7273 and 87822ba, `signoff run` of each level and `python3 flow/ir_sum.py` |
-| SRAM power against the stated figures | 5.1 mW per check partition, 19.2 mW symbol | 6.35 mW (check), 21.52 mW (symbol), from the workload on the final netlists | 74c7273, `signoff run` |
-| Cells per level | about 24,000, 18,000, 12,000 | synthesized 67,354, 19,407, 5,633; finished 75,381, 30,549 and 8,029 | 74c7273 and 87822ba, `signoff run`; 1d0bd25, `runs/synthesis.rst` |
-| Pair-minimum stage slack at SS | at least 350 ps | 394.3 ps (input tree), 470.5 ps (output tree) | acce1e8, `runs/placement.rst` |
+| Check-node utilization and outline | 54%, 2:1, pin edge long | 54.6% at the floorplan (58.3% finished), 2.001:1, pins east | 6c36ab9, `make targets` |
+| Symbol utilization and outline | 48%, 1:2 | 48.9% at the floorplan (53.7% finished), 1:1.998 | 6c36ab9, `make targets` |
+| Top channels | at most 12 um | widest 11.988 um (beside the symbol partition); the centre column above it is an open area, not a channel (113.2 x 110.0 um, no cell or row) | 545e3cf, `make targets`; `make channels_test` fails a 14.004 um channel |
+| SLVT share of cells | at most 25% per level | 0.5% (check), 0.5% (symbol), 0.9% (top) | 6c36ab9 and 545e3cf, `make targets` |
+| Static IR drop per rail | 3% (0.75% per partition, 2.25% top) | 0.697% (check), 0.636% (symbol), 1.416% (VDD) and 1.558% (VSS) at the top; summed 2.114% (VDD) and 2.250% (VSS) | 6c36ab9 and 545e3cf, `signoff run` of each level and `make targets` |
+| SRAM power against the stated figures | 5.1 mW per check partition, 19.2 mW symbol | 6.35 mW (check), 21.52 mW (symbol): the stated figures plus the macros' Liberty leakage (128.9 uW each) and output switching; the IR-drop analysis places the same powers (`doc/integration.rst`) | 6c36ab9, `signoff run` |
+| Cells per level | planned 67,000, 20,000 and 6,000 (the specification's limits, corrected at the first synthesis from 24,000, 18,000 and 12,000) | synthesized 67,354, 19,407, 5,633; finished 75,381, 30,549 and 8,174 | 6c36ab9 and 545e3cf, `signoff run`; 1d0bd25, `runs/synthesis.rst` |
+| Pair-minimum stage slack at SS | at least 350 ps | 393.3 ps (worst of the four merge trees: unit 0 input tree; 409.6, 435.7 and 472.9 ps for the others) on the finished frozen partition's extracted wires | 6c36ab9 database, `make pair_stage_slack` (script of this session's commit) |
 | Coverage | 90% of lines and branches | 100% and 100% | e98877d RTL, `signoff run` of each partition |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 (check's run), 27 of 30 and 18 of 20 (symbol's run) | e98877d RTL, `signoff run` of each partition, `runs/mutants.rst` |
 | Four-state reset simulation | no unknown control output after reset | 5 scenarios pass | e98877d, `make four_state` |
-| Scan | full scan, chains at every level | 8 chains a level; shift passes through every chain of every level's final netlist, the top flat through the partitions (1,097 to 1,098, 374 to 375 and 4,937 to 4,943 flops a chain, 39,510 in all) | 74c7273 and 87822ba, `make scan_shift` |
-| Clock-pin slew at TT | at most 60 ps | 21.2 ps (check), 19.8 ps (symbol), 20.3 ps (top) | 74c7273 and 87822ba, `signoff run` |
-| Routing | no router marker | 0 at every level | 74c7273 and 87822ba, `signoff run` |
-| DRC, LVS, antenna | clean | clean at every level, the top on 256 of its 1,280 windows; LVS passes at every level (DRC on the deck's sampled windows, no class beyond a stock block's; LVS by connectivity, as ASAP7 has no deck; no antenna rules) | 74c7273 and 87822ba, `signoff run` |
+| Scan | full scan, chains at every level | 8 chains a level; shift passes through every chain of every level's final netlist, the top flat through the partitions (1,097 to 1,098, 374 to 375 and 4,937 to 4,943 flops a chain, 39,510 in all) | 74c7273 and 87822ba, `make scan_shift` (the partitions' netlists are unchanged since; the top's ECO stage added 15 delay cells after it) |
+| Clock-pin slew at TT | at most 60 ps | 21.2 ps (check), 19.8 ps (symbol), 23.9 ps (top) | 6c36ab9 and 545e3cf, `signoff run` |
+| Routing | no router marker | 0 at every level | 6c36ab9 and 545e3cf, `signoff run` |
+| DRC, LVS, antenna | clean | clean at every level, the top on 256 of its 1,280 windows; LVS passes at every level (DRC on the deck's sampled windows, no class beyond a stock block's; LVS by connectivity, as ASAP7 has no deck; no antenna rules) | 6c36ab9 and 545e3cf, `signoff run` |
 
 ## Documents
 
