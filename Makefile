@@ -235,6 +235,8 @@ $(ECO_OUT)/finish.odb: $(ECO_FROZEN_DIR)/finish.odb $(ECO_FROZEN_DIR)/synth.v $(
 	if [ -f $(ECO_OUT)/repaired.odb ]; then \
 		$(call eco_route,repaired,eco); \
 	fi
+	ECO_DIR=$(ECO_OUT) FROM=eco TO=eco $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.names.log \
+		flow/check_partition/late_eco_names.tcl
 	$(ECO_IN_ROOT) STAGE=eco SPEF=build/check_partition/eco.spef $(ECO_SESSION) \
 		-log build/check_partition/logs/late_eco.extract_eco.log flow/partition/extract.tcl
 	$(ECO_IN_ROOT) STAGE=eco SPEF=build/check_partition/eco.spef $(ECO_SESSION) \
@@ -249,8 +251,16 @@ check_partition_eco-signoff: $(ECO_OUT)/finish.odb
 # The decoder with the ECO partition in all four places: the top's frozen database with the ECO's views,
 # scan shift through the ECO netlist's chains, and flat timing from the sign-off outputs.
 .PHONY: ldpc_decoder_eco-signoff check_partition_eco-scan_shift flat_timing_eco
-ldpc_decoder_eco-signoff: $(ECO_OUT)/finish.odb build/eco/ldpc_decoder.json
-	signoff run signoff/ldpc_decoder_eco.toml -j $(NUM_THREADS) -D check_dir=$(ECO_OUT) \
+ECO_TOP := build/ldpc_decoder_eco
+$(ECO_TOP)/finish.odb: $(ECO_OUT)/finish.odb build/ldpc_decoder/finish.odb flow/ldpc_decoder/eco_top.tcl
+	@mkdir -p $(ECO_TOP)/abstracts
+	ln -sfn $(CURDIR)/$(ECO_OUT) $(ECO_TOP)/abstracts/check_partition
+	ln -sfn $(CURDIR)/build/symbol_partition $(ECO_TOP)/abstracts/symbol_partition
+	LEVEL=ldpc_decoder OUT=$(ECO_TOP) FLOW_ABSTRACTS=$(ECO_TOP)/abstracts openroad -no_init -no_splash -exit \
+		-threads $(NUM_THREADS) -log $(ECO_TOP)/eco_top.log flow/ldpc_decoder/eco_top.tcl
+
+ldpc_decoder_eco-signoff: $(ECO_TOP)/finish.odb build/eco/ldpc_decoder.json
+	signoff run signoff/ldpc_decoder_eco.toml -j $(NUM_THREADS) -D check_dir=$(ECO_OUT) -D top_dir=$(ECO_TOP) \
 		-D design_file=build/eco/ldpc_decoder.json $(SIGNOFF_FLAGS) \
 		--out build/signoff/ldpc_decoder_eco
 

@@ -9,12 +9,13 @@ patience = 3
 [vars]
 design_file = "designs/ldpc_decoder.json"
 check_dir = "build/check_partition"
+top_dir = "build/ldpc_decoder"
 
 # The synth stage writes the netlist, the finish stage the database and GDS.
 [files]
 synth = "build/ldpc_decoder/synth.v"
-odb = "build/ldpc_decoder/finish.odb"
-gds = "build/ldpc_decoder/finish.gds"
+odb = "$top_dir/finish.odb"
+gds = "$top_dir/finish.gds"
 
 # MACROS
 [[macro]]

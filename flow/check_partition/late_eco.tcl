@@ -30,6 +30,13 @@ proc find_instance {name} {
   return $inst
 }
 
+# The database holds a netlist name's brackets escaped, as read_verilog writes them; a name made here
+# with bare brackets no longer matches its cell or net in a SPEF or in OpenSTA (on the fifth build,
+# 48 nets of the added registers read no parasitics at sign-off).
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc find_iterm {inst pin} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
@@ -85,7 +92,7 @@ proc patch_net {reference} {
   if {[dict exists $reference net]} {
     set name [dict get $reference net]
     if {![dict exists $eco_nets $name]} {
-      dict set eco_nets $name [odb::dbNet_create [block] $name]
+      dict set eco_nets $name [odb::dbNet_create [block] [db_name $name]]
     }
     return [dict get $eco_nets $name]
   }
@@ -132,7 +139,7 @@ foreach register [dict get $patch registers] {
       error "late_eco: added register $name is a $master_name, which has no scan twin"
     }
     set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavor]
-    set inst [odb::dbInst_create [block] $master $name]
+    set inst [odb::dbInst_create [block] $master [db_name $name]]
     lappend added $inst
     lappend added_registers $inst
   } else {
@@ -155,7 +162,7 @@ foreach cell [dict get $patch cells] {
   if {$master eq "NULL"} {
     error "late_eco: no master [dict get $cell master]"
   }
-  set inst [odb::dbInst_create [block] $master [dict get $cell name]]
+  set inst [odb::dbInst_create [block] $master [db_name [dict get $cell name]]]
   lappend added $inst
   dict for {pin reference} [dict get $cell pins] {
     [find_iterm $inst $pin] connect [patch_net $reference]

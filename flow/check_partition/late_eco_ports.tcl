@@ -40,7 +40,10 @@ foreach register [dict get $patch registers] {
   }
   set name [dict get $register name]
   set port [dict get $register pins D port]
-  set inst [[block] findInst $name]
+  set inst [[block] findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    set inst [[block] findInst $name]
+  }
   set bterm [[block] findBTerm $port]
   if {$inst eq "NULL" || $bterm eq "NULL"} {
     error "late_eco_ports: port register $name or its port $port not in the database"

@@ -60,6 +60,7 @@ foreach cell [dict get $patch cells] {
 foreach register [dict get $patch registers] {
   if {[dict get $register added]} {
     dict set own [dict get $register name] 1
+    dict set own [string map {[ \\[ ] \\]} [dict get $register name]] 1
   }
 }
 set_routing_layers -signal M2-M6 -clock M4-M6

@@ -9,9 +9,9 @@ threads=${NUM_THREADS:-4}
 out=build/handoff/$design
 case $design in
   frozen) check_dir=build/check_partition; check_signoff=build/signoff/check_partition
-          top_signoff=build/signoff/ldpc_decoder ;;
+          top_dir=build/ldpc_decoder; top_signoff=build/signoff/ldpc_decoder ;;
   eco)    check_dir=build/check_partition_eco; check_signoff=build/signoff/check_partition_eco
-          top_signoff=build/signoff/ldpc_decoder_eco ;;
+          top_dir=build/ldpc_decoder_eco; top_signoff=build/signoff/ldpc_decoder_eco ;;
   *) echo "handoff: design is frozen or eco, not $design"; exit 1 ;;
 esac
 rm -rf "$out"
@@ -31,18 +31,20 @@ for level in check_partition symbol_partition ldpc_decoder; do
   case $level in
     check_partition) dir=$check_dir; signoff_dir=$check_signoff ;;
     symbol_partition) dir=build/symbol_partition; signoff_dir=build/signoff/symbol_partition ;;
-    ldpc_decoder) dir=build/ldpc_decoder; signoff_dir=$top_signoff ;;
+    ldpc_decoder) dir=$top_dir; signoff_dir=$top_signoff ;;
   esac
   level_out=$out/$level
   mkdir -p "$level_out/logs"
-  for file in "$dir/finish.odb" "$dir/finish.gds" "$dir/finish.v" "$dir/$level.lef" \
+  lef=$dir/$level.lef
+  [[ $level == ldpc_decoder ]] && lef=build/ldpc_decoder/ldpc_decoder.lef
+  for file in "$dir/finish.odb" "$dir/finish.gds" "$dir/finish.v" "$lef" \
       "$signoff_dir/parasitics/SS.spef" "$signoff_dir/parasitics/TT.spef" "$signoff_dir/parasitics/FF.spef"; do
     [[ -f $file ]] || { echo "handoff: missing $file"; exit 1; }
   done
   cp "$dir/finish.odb" "$level_out/$level.odb"
   cp "$dir/finish.gds" "$level_out/$level.gds"
   cp "$dir/finish.v" "$level_out/$level.v"
-  cp "$dir/$level.lef" "$level_out/$level.lef"
+  cp "$lef" "$level_out/$level.lef"
   for pair in slow:SS typical:TT fast:FF; do
     cp "$signoff_dir/parasitics/${pair#*:}.spef" "$level_out/${level}_${pair%%:*}.spef"
   done
@@ -87,7 +89,7 @@ describe() {
 }
 {
   echo "Hand-off of the $design design, written by flow/handoff/build.sh from the finished levels and their sign-off runs."
-  echo "check_partition from $check_dir ($check_signoff), symbol_partition from build/symbol_partition, ldpc_decoder from build/ldpc_decoder ($top_signoff)."
+  echo "check_partition from $check_dir ($check_signoff), symbol_partition from build/symbol_partition, ldpc_decoder from $top_dir ($top_signoff)."
   echo
   (cd "$out" && find . -type f ! -name MANIFEST.txt | sort) | while read -r file; do
     printf '%-44s %12s  %s\n' "${file#./}" "$(stat -c %s "$out/$file")" "$(describe "$file")"
