@@ -252,7 +252,8 @@ check_partition_eco-signoff: $(ECO_OUT)/finish.odb
 # scan shift through the ECO netlist's chains, and flat timing from the sign-off outputs.
 .PHONY: ldpc_decoder_eco-signoff check_partition_eco-scan_shift flat_timing_eco
 ECO_TOP := build/ldpc_decoder_eco
-$(ECO_TOP)/finish.odb: $(ECO_OUT)/finish.odb build/ldpc_decoder/finish.odb flow/ldpc_decoder/eco_top.tcl
+$(ECO_TOP)/finish.odb: $(ECO_OUT)/finish.odb build/ldpc_decoder/finish.odb flow/ldpc_decoder/eco_top.tcl \
+		flow/ldpc_decoder/eco_top_core.tcl
 	@mkdir -p $(ECO_TOP)/abstracts
 	ln -sfn $(CURDIR)/$(ECO_OUT) $(ECO_TOP)/abstracts/check_partition
 	ln -sfn $(CURDIR)/build/symbol_partition $(ECO_TOP)/abstracts/symbol_partition

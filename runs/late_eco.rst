@@ -252,3 +252,26 @@ Repair on the extracted route, three tries:
   each such register beside its pin into that fence after the full route,
   clocked from the nearest frozen register there; 11 nets were routed again
   (223, 71, 72, 5, 1 and 0 markers).
+
+With the port registers in the fence, the repair added 93 cells (56 of the
+patch's own cells moved in legalization, 266 nets routed again, 0 markers),
+and the extracted ECO read +26.1 ps of setup at SS and +6.8 ps of hold at FF,
+with no slew or capacitance pin. The ECO's sign-off run then failed
+``parasitics``: 48 of 78,031 nets had no or partial parasitics, every one of
+them on a pin of an added register. late_eco.tcl had made those registers and
+the patch's nets with bare brackets in their names (``g_unit[0].u_unit...``),
+where the database holds a netlist's names escaped (``g_unit\[0\]...``), so
+no SPEF name and no OpenSTA name matched them (``STA-1648``/``STA-1650`` in
+every session that read the ECO's SPEF). The ECO's own repair had therefore
+timed those nets without wires. The run was stopped; so was the first run of
+the ECO design's top, which failed ``lef/check_partition`` (the ECO
+abstract's obstructions reach 48 nm further) and ``lvs gds/cells`` (the
+frozen top's GDS holds the frozen partition's layout).
+
+Names are now escaped when late_eco.tcl makes them, and
+``late_eco_names.tcl`` escapes any left (15 cells and 422 nets on this
+database). Timed with the right wires, the ECO missed setup by 53.1 ps at SS:
+``g_unit[1].u_unit.snapshot_pair_offset_q[0]``, an SDFHx1, drives 15 fF at a
+200 ps slew into the offset adder. A second repair round on the renamed
+database followed (``runs/runs.rst``); a build from the committed scripts
+makes the names right before the first repair, which then sees these nets.

@@ -24,8 +24,20 @@ foreach inst [[block] getInsts] {
   }
 }
 set nets 0
+# A port's net carries the port's own name, brackets bare, as the database holds bus bits of ports;
+# renamed, it no longer meets its port in the written netlist (on the fifth build 220 inputs read
+# as unread and 220 nets as undriven at sign-off). Those nets get their port's name back.
 foreach net [[block] getNets] {
   set name [$net getName]
+  set bterms [$net getBTerms]
+  if {[llength $bterms] > 0} {
+    set new [[lindex $bterms 0] getName]
+    if {$new ne $name} {
+      $net rename $new
+      incr nets
+    }
+    continue
+  }
   set new [escaped $name]
   if {$new ne $name} {
     $net rename $new
@@ -34,5 +46,5 @@ foreach net [[block] getNets] {
 }
 write_db $eco_dir/$to.odb
 set stream [open $eco_dir/reports/late_eco.rpt a]
-puts $stream "names: $cells cells and $nets nets given escaped brackets"
+puts $stream "names: $cells cells and $nets nets renamed (escaped brackets, port nets by their port)"
 close $stream

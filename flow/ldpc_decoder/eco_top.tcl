@@ -15,11 +15,22 @@ source flow/ldpc_decoder/setup.tcl
 # the ECO's; OUT is the output folder.
 set out $::env(OUT)
 file mkdir $out/logs
+
+# A DEF holds no core area, and one read back takes it from the rows, which stand only south of the
+# symbol partition: the frozen top's core is taken from its database in a session of its own.
+set core_file $out/logs/core.txt
+exec -ignorestderr openroad -no_init -no_splash -exit -log $out/logs/core.log flow/ldpc_decoder/eco_top_core.tcl \
+  > /dev/null
+set stream [open $core_file]
+set core [string trim [read $stream]]
+close $stream
+
 read_platform
 foreach partition $partitions {
   read_lef $abstracts/$partition/$partition.lef
 }
 read_def build/$level/finish.def
+[ord::get_db_block] setCoreArea [odb::Rect {*}$core]
 write_db $out/finish.odb
 write_def $out/finish.def
 file copy -force build/$level/finish.v $out/finish.v
