@@ -30,7 +30,7 @@ foreach partition $partitions {
   read_lef $abstracts/$partition/$partition.lef
 }
 read_def build/$level/finish.def
-[ord::get_db_block] setCoreArea [odb::Rect {*}$core]
+[ord::get_db_block] setCoreArea [odb::new_Rect {*}$core]
 write_db $out/finish.odb
 write_def $out/finish.def
 file copy -force build/$level/finish.v $out/finish.v
