@@ -138,3 +138,22 @@ The worst setup path is inside the symbol partition
 worst hold is inside the check-node partitions
 (``fifo_write_data[57]`` to a FIFO register file, +3.1 ps at FF, the
 partition's own sign-off figure).
+
+The top's own sign-off on that database, ``signoff run
+signoff/ldpc_decoder.toml -j 6 --record`` (545e3cf), ended **SIGNOFF PASS**
+with 29 checks passed: setup +42.2 ps (SS, func), hold +12.6 ps (FF, func and
+shift), port-register skew 22.3 ps, clock slew 23.9 ps at TT, no slew or
+capacitance miss, DRC clean on the deck's 256 sampled windows (4,006 s), LVS,
+IR drop 1.558%, 8,174 cells; both partitions' runs PASS (levels). ``make
+targets`` passed every level; the summed IR drop is 2.114% (VDD) and 2.250%
+(VSS) against 3%.
+
+Hand-off
+--------
+
+``make handoff_frozen`` wrote ``build/handoff/frozen`` (56 lines in its
+manifest): each level's database, GDS, LEF, Liberty at SS, TT and FF, netlist,
+sign-off SPEF per corner, SDC per mode, the partitions' budgets and the pin
+order. The top's Liberty is written there (``write_timing_model``, one corner a
+session, clock port undriven). The kit's extraction has one RC corner, so a
+level's three SPEF files are the same wires.

@@ -275,3 +275,27 @@ database). Timed with the right wires, the ECO missed setup by 53.1 ps at SS:
 200 ps slew into the offset adder. A second repair round on the renamed
 database followed (``runs/runs.rst``); a build from the committed scripts
 makes the names right before the first repair, which then sees these nets.
+
+The second round added 6 cells and resized 4 in place (14 of the patch's
+cells moved, 53 nets routed again, 0 markers): +17.2 ps of setup at SS,
++10.5 ps of hold at FF, no slew or capacitance pin. The names stage had also
+escaped the brackets of the port nets (422), which the database keeps under
+their ports' own names, so the written netlist no longer met its ports
+(sign-off's structure check: 220 unread inputs, 220 undriven nets); port nets
+now keep their port's name (435c6cd), and the finish stage wrote the netlist,
+views and layout again from the same wires.
+
+The ECO design's top (``flow/ldpc_decoder/eco_top.tcl``) is the frozen top's
+DEF read back with the ECO partition's abstract and streamed with its layout;
+a DEF gives no core area, and the read-back took the rows' (south of the
+symbol partition only), which ``[frozen]`` outline failed, so the frozen top's
+core is set on it.
+
+Offset stage on the finished ECO (``make pair_stage_slack_eco``, extracted
+wires at SS): 167.3 ps (unit 0 input tree), 224.5 ps (unit 0 output tree),
+152.5 ps (unit 1 input tree) and 72.2 ps (unit 1 output tree), against the
+frozen partition's 393.3, 435.7, 409.6 and 472.9 ps on the same kind of wires.
+The offset stage took 211 to 401 ps of each tree's slack: more than the
+specification's 350 ps reserve in the unit 1 output tree, whose frozen slack
+of 472.9 ps left it 72.2 ps. The stage meets timing in all four trees.
+``check_partition_eco-scan_shift``: 8 chains pass, 8,793 flops.

@@ -100,6 +100,12 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-24  545e3cf  check_partition   ECO repair               +6.7             0    setup -112.6 ps: hold cells legalized away
 12-24  545e3cf  ldpc_decoder      eco                      +12.6             0    74 budgets held; 14 cells at SS, 1 at FF
 12-24  545e3cf  all, flat         sign-off    +19.6  0     +3.1                  PASSED: no broken budget, least +32.5 ps
+12-24  545e3cf  ldpc_decoder      sign-off    +42.2  0     +12.6  0         0    SIGNOFF PASS; IR 1.558%; 8,174 cells
+12-24  7e1515f  check_partition   ECO ports                                 0    3 port registers into the pin fence
+12-24  7e1515f  check_partition   ECO repair  +26.1  0     +6.8             0    93 cells; sign-off: 48 nets without parasitics
+12-24  d38643f  check_partition   ECO names                                      -53.1 ps at SS once names matched the SPEF
+12-24  d38643f  check_partition   ECO repair  +17.2  0     +10.5            0    second round: 6 cells, 4 resized, 53 nets
+12-24  435c6cd  check_partition   ECO names                                      port nets keep their port names
 =====  =======  ================  ==========  =====  ====  =====  ========  ===  ==================================
 
 Records: ``synthesis.rst`` (cell counts and the list depth), ``placement.rst``

@@ -43,7 +43,21 @@ specification changes are patches in `eco/`, which `make eco-tree` applies to
 a copy in `build/eco/tree`; `make check_partition_eco` patches a copy of the
 frozen database (6,083 cells added, 3,467 removed, the 15 new registers put
 on the scan chains) and routes the whole placement from no wires, every frozen
-cell in place, as the frozen flow routes. ECO_LINE
+cell in place, as the frozen flow routes: 0 router markers in 14 passes.
+New port registers then move into the pin fence, hold is repaired, and the
+finished ECO reads +17.2 ps of setup at SS and +10.5 ps of hold at FF on its
+extracted wires, with the offset stage keeping 72.2 ps at its worst
+(`runs/late_eco.rst`). Scan shift passes through all 8 chains of the ECO
+netlist (8,793 flops). `signoff run signoff/check_partition_eco.toml` on it
+ends **SIGNOFF PASS** (setup +17.2 ps, hold +10.5 ps, IR drop 0.695%, 78,096
+cells; `[frozen]` keeps pins, pin order, outline and placement: no frozen
+cell or macro moved, the 3,467 removed cells listed). Flat timing of the ECO
+design, the ECO partition in all four places, passes in func and shift at SS
+and FF with no broken budget (setup +17.1 ps, hold +10.2 ps).
+The top's sign-off with the ECO partition's views in all four places
+(`signoff/ldpc_decoder_eco.toml`, on the frozen top's layout read back with
+the ECO abstract) had passed 27 checks with none failed, DRC still running,
+when this was written; the runs table gives its verdict.
 
 The RTL is frozen at commit e98877d. Later RTL changes need a reason from a
 report, a review or a failing test. The outlines that the utilization targets
@@ -95,6 +109,10 @@ SRAM timing and power rest on typical-only views and are estimates.
 | Clock-pin slew at TT | at most 60 ps | 21.2 ps (check), 19.8 ps (symbol), 23.9 ps (top) | 6c36ab9 and 545e3cf, `signoff run` |
 | Routing | no router marker | 0 at every level | 6c36ab9 and 545e3cf, `signoff run` |
 | DRC, LVS, antenna | clean | clean at every level, the top on 256 of its 1,280 windows; LVS passes at every level (DRC on the deck's sampled windows, no class beyond a stock block's; LVS by connectivity, as ASAP7 has no deck; no antenna rules) | 6c36ab9 and 545e3cf, `signoff run` |
+| Late ECO: check-node partition sign-off | SIGNOFF PASS, frozen pins, outline and placement | SIGNOFF PASS: setup +17.2 ps (SS), hold +10.5 ps (FF), IR 0.695%, 6,182 cells added and 3,467 removed, 0 frozen cells moved, 29 of 30 and 18 of 20 mutants | 435c6cd, `signoff run signoff/check_partition_eco.toml`, `runs/late_eco.rst` |
+| Late ECO: flat timing, ECO partition in all four places | held at every partition pin | passed in func and shift at SS and FF, no broken budget; setup +17.1 ps, hold +10.2 ps | 435c6cd (ECO) and 545e3cf (top), `flow/flat_timing.py --reports build/flat_timing_eco` |
+| Late ECO: offset stage slack at SS | positive (the frozen stage kept at least 350 ps for it) | 72.2 ps worst (unit 1 output tree, 472.9 ps frozen); 152.5 to 224.5 ps in the others | 435c6cd, `make pair_stage_slack_eco` |
+| Late ECO: scan | the 15 new registers on the chains | 8 chains pass shift through the ECO netlist, 8,793 flops | 435c6cd, `make check_partition_eco-scan_shift` |
 
 ## Documents
 
