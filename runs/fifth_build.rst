@@ -154,6 +154,6 @@ Hand-off
 ``make handoff_frozen`` wrote ``build/handoff/frozen`` (56 lines in its
 manifest): each level's database, GDS, LEF, Liberty at SS, TT and FF, netlist,
 sign-off SPEF per corner, SDC per mode, the partitions' budgets and the pin
-order. The top's Liberty is written there (``write_timing_model``, one corner a
+order, and ``make handoff_eco`` the same for the ECO design in ``build/handoff/eco``. The top's Liberty is written there (``write_timing_model``, one corner a
 session, clock port undriven). The kit's extraction has one RC corner, so a
 level's three SPEF files are the same wires.

@@ -59,6 +59,20 @@ The top's sign-off with the ECO partition's views in all four places
 the ECO abstract) had passed 27 checks with none failed, DRC still running,
 when this was written; the runs table gives its verdict.
 
+**Open.** `signoff/pending` holds one row: the core-reset bench run decodes a
+full codeword after every 32nd of its first 192 resets, not after each (the
+bench's 40 s budget, which gate simulation and mutants repeat). The release
+run (`make signoff` from a clean checkout with an empty `build/`) has not been
+made. The signed-off ECO database took one more repair round and two naming
+fixes by hand-run steps of the committed scripts (`runs/late_eco.rst`); the
+Makefile now makes the names right at the patch, so a build from it differs
+in those steps and is untested until the release run. The top's registers
+are clocked 25 to 44 ps after the partitions' at SS (no count of balance
+buffers matches both corners), which the top's ECO stage answers with delay
+on its side of the partitions' output budgets. The flat scan shift of the top
+was not run again on this build (its ECO stage added 15 delay cells since).
+The partitions' and the top's ECO stages still retry DRT-1231 in one session.
+
 The RTL is frozen at commit e98877d. Later RTL changes need a reason from a
 report, a review or a failing test. The outlines that the utilization targets
 gave are the dies below; their areas are the `die_area_um2` goals of the
