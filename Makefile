@@ -262,6 +262,7 @@ $(ECO_TOP)/finish.odb: $(ECO_OUT)/finish.odb build/ldpc_decoder/finish.odb flow/
 
 ldpc_decoder_eco-signoff: $(ECO_TOP)/finish.odb build/eco/ldpc_decoder.json
 	signoff run signoff/ldpc_decoder_eco.toml -j $(NUM_THREADS) -D check_dir=$(ECO_OUT) -D top_dir=$(ECO_TOP) \
+		-D check_report=build/signoff/check_partition_eco/report.json \
 		-D design_file=build/eco/ldpc_decoder.json $(SIGNOFF_FLAGS) \
 		--out build/signoff/ldpc_decoder_eco
 

@@ -106,6 +106,9 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-24  d38643f  check_partition   ECO names                                      -53.1 ps at SS once names matched the SPEF
 12-24  d38643f  check_partition   ECO repair  +17.2  0     +10.5            0    second round: 6 cells, 4 resized, 53 nets
 12-24  435c6cd  check_partition   ECO names                                      port nets keep their port names
+12-24  435c6cd  check_partition   sign-off    +17.2  0     +10.5  0         0    ECO: SIGNOFF PASS; IR 0.695%; 78,096 cells
+12-24  435c6cd  all, flat (ECO)   sign-off    +17.1  0     +10.2                 PASSED: no broken budget, least +32.5 ps
+12-24  89ae6c5  ldpc_decoder_eco  sign-off    +42.2  0     +12.6  0         0    FAIL on levels only (run name); DRC clean
 =====  =======  ================  ==========  =====  ====  =====  ========  ===  ==================================
 
 Records: ``synthesis.rst`` (cell counts and the list depth), ``placement.rst``

@@ -9,6 +9,7 @@ patience = 3
 [vars]
 design_file = "designs/ldpc_decoder.json"
 check_dir = "build/check_partition"
+check_report = "build/signoff/check_partition/report.json"
 top_dir = "build/ldpc_decoder"
 
 # The synth stage writes the netlist, the finish stage the database and GDS.
@@ -45,6 +46,7 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 name = "check_partition"
 lef = "$check_dir/check_partition.lef"
 gds = "$check_dir/finish.gds"
+report = "$check_report"
 lib = { slow = "$check_dir/check_partition_slow.lib", typical = "$check_dir/check_partition_typical.lib", fast = "$check_dir/check_partition_fast.lib" }
 
 [[macro]]

@@ -56,10 +56,16 @@ design, the ECO partition in all four places, passes in func and shift at SS
 and FF with no broken budget (setup +17.1 ps, hold +10.2 ps).
 The top's sign-off with the ECO partition's views in all four places
 (`signoff/ldpc_decoder_eco.toml`, on the frozen top's layout read back with
-the ECO abstract) had passed 27 checks with none failed, DRC still running,
-when this was written; the runs table gives its verdict.
+the ECO abstract and streamed with the ECO layout) passed 29 checks, DRC and
+LVS among them (setup +42.2 ps, hold +12.6 ps, `[frozen]` netlist,
+placement, pins and outline of the frozen top kept), and **failed `levels`**:
+the check looked for a run named `check_partition`. The configuration now
+names the ECO partition's own run, with which `--only levels` passes; the
+whole run was started again when this landed, so the ECO design's top is not
+yet signed off (`signoff/pending`).
 
-**Open.** `signoff/pending` holds one row: the core-reset bench run decodes a
+**Open.** `signoff/pending` holds two rows: the ECO top's `levels` (above), and
+the core-reset bench run, which decodes a
 full codeword after every 32nd of its first 192 resets, not after each (the
 bench's 40 s budget, which gate simulation and mutants repeat). The release
 run (`make signoff` from a clean checkout with an empty `build/`) has not been
