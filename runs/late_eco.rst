@@ -299,3 +299,13 @@ The offset stage took 211 to 401 ps of each tree's slack: more than the
 specification's 350 ps reserve in the unit 1 output tree, whose frozen slack
 of 472.9 ps left it 72.2 ps. The stage meets timing in all four trees.
 ``check_partition_eco-scan_shift``: 8 chains pass, 8,793 flops.
+
+The ECO design's top, ``signoff run signoff/ldpc_decoder_eco.toml`` with the
+ECO partition's folder, report and design description: its first whole run
+passed 29 checks, DRC (3,326 s) and LVS among them, and failed ``levels``::
+
+    fail check_partition: no run of its own has judged this GDS; see 'signoff help levels'
+
+since the check looked for a run named ``check_partition``. With the
+macro's ``report`` naming ``build/signoff/check_partition_eco/report.json``
+(21134b7) the repeated run ended **SIGNOFF PASS** (30 checks).

@@ -109,6 +109,7 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-24  435c6cd  check_partition   sign-off    +17.2  0     +10.5  0         0    ECO: SIGNOFF PASS; IR 0.695%; 78,096 cells
 12-24  435c6cd  all, flat (ECO)   sign-off    +17.1  0     +10.2                 PASSED: no broken budget, least +32.5 ps
 12-24  89ae6c5  ldpc_decoder_eco  sign-off    +42.2  0     +12.6  0         0    FAIL on levels only (run name); DRC clean
+12-24  21134b7  ldpc_decoder_eco  sign-off    +42.2  0     +12.6  0         0    SIGNOFF PASS; levels on the ECO run
 =====  =======  ================  ==========  =====  ====  =====  ========  ===  ==================================
 
 Records: ``synthesis.rst`` (cell counts and the list depth), ``placement.rst``

@@ -48,7 +48,7 @@ ldpc_decoder_eco,exceptions,6
 ldpc_decoder_eco,hold_slack_ns,0.012556
 ldpc_decoder_eco,max_delays_ns,1
 ldpc_decoder_eco,period_ns,1
-ldpc_decoder_eco,power_mw,52.8491
+ldpc_decoder_eco,power_mw,197.948
 ldpc_decoder_eco,setup_slack_ns,0.042186
 ldpc_decoder_eco,synth_cells,5633
 ldpc_decoder_eco,timed_endpoints,10782

@@ -56,16 +56,15 @@ design, the ECO partition in all four places, passes in func and shift at SS
 and FF with no broken budget (setup +17.1 ps, hold +10.2 ps).
 The top's sign-off with the ECO partition's views in all four places
 (`signoff/ldpc_decoder_eco.toml`, on the frozen top's layout read back with
-the ECO abstract and streamed with the ECO layout) passed 29 checks, DRC and
-LVS among them (setup +42.2 ps, hold +12.6 ps, `[frozen]` netlist,
-placement, pins and outline of the frozen top kept), and **failed `levels`**:
-the check looked for a run named `check_partition`. The configuration now
-names the ECO partition's own run, with which `--only levels` passes; the
-whole run was started again when this landed, so the ECO design's top is not
-yet signed off (`signoff/pending`).
+the ECO abstract and streamed with the ECO layout) ends **SIGNOFF PASS** (30
+checks: setup +42.2 ps, hold +12.6 ps, DRC clean on the sampled windows, LVS,
+`[frozen]` netlist, placement, pins and outline of the frozen top kept, and
+levels on the ECO partition's own run). Its first whole run had failed only
+`levels`, which looked for a run named `check_partition`; the configuration
+now names the ECO partition's run. Both designs are signed off at every level
+and flat.
 
-**Open.** `signoff/pending` holds two rows: the ECO top's `levels` (above), and
-the core-reset bench run, which decodes a
+**Open.** `signoff/pending` holds one row: the core-reset bench run decodes a
 full codeword after every 32nd of its first 192 resets, not after each (the
 bench's 40 s budget, which gate simulation and mutants repeat). The release
 run (`make signoff` from a clean checkout with an empty `build/`) has not been
@@ -133,6 +132,7 @@ SRAM timing and power rest on typical-only views and are estimates.
 | Late ECO: flat timing, ECO partition in all four places | held at every partition pin | passed in func and shift at SS and FF, no broken budget; setup +17.1 ps, hold +10.2 ps | 435c6cd (ECO) and 545e3cf (top), `flow/flat_timing.py --reports build/flat_timing_eco` |
 | Late ECO: offset stage slack at SS | positive (the frozen stage kept at least 350 ps for it) | 72.2 ps worst (unit 1 output tree, 472.9 ps frozen); 152.5 to 224.5 ps in the others | 435c6cd, `make pair_stage_slack_eco` |
 | Late ECO: scan | the 15 new registers on the chains | 8 chains pass shift through the ECO netlist, 8,793 flops | 435c6cd, `make check_partition_eco-scan_shift` |
+| Late ECO: the top with the ECO partition | SIGNOFF PASS, the frozen top unchanged | SIGNOFF PASS: setup +42.2 ps, hold +12.6 ps, DRC clean on 256 windows, LVS, [frozen] netlist and placement kept | 21134b7, `signoff run signoff/ldpc_decoder_eco.toml` (`make ldpc_decoder_eco-signoff`) |
 
 ## Documents
 
