@@ -121,6 +121,9 @@ build/stamps/$(1)-latency: FORCE build/$(1)/finish.odb build/$(1)/eco.spef flow/
 		$(wildcard constraints/$(1).*.sdc)
 	$$(call stamp,$(TOOL_VERSIONS))
 
+# The partition's ECO stage writes its extraction beside its database.
+build/$(1)/eco.spef: build/$(1)/eco.odb ;
+
 build/$(1)/$(1)_slow.latency build/$(1)/$(1)_fast.latency &: build/stamps/$(1)-latency
 	for corner in slow fast; do \
 		LEVEL=$(1) CORNER=$$$$corner openroad -no_init -no_splash -exit -threads $(NUM_THREADS) \
