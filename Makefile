@@ -33,7 +33,7 @@ BLOCK_STAGE ?= finish
 
 TOOL_VERSIONS := $(shell yosys -V; sta -version; openroad -version 2>/dev/null)
 
-.PHONY: all views synth lint cases bench four_state early targets channels_test flat_timing scan_shift scan_netlists signoff ci ci_flow clean FORCE \
+.PHONY: all views synth lint cases bench four_state reset_depth reset_depth_test early targets channels_test flat_timing scan_shift scan_netlists signoff ci ci_flow clean FORCE \
 	$(foreach level,$(LEVELS),$(level)-synth $(level)-early $(level)-targets $(level)-signoff $(level)-picture \
 	$(foreach stage,$(STAGES),$(level)-$(stage) $(level)-$(stage)-timing))
 all: $(foreach level,$(LEVELS),$(level)-finish)
@@ -318,6 +318,22 @@ bench:
 # Four-state reset simulation in Icarus
 four_state:
 	tb/four_state/run.sh build/four_state
+
+# The core_reset run with a clean codeword decoded after every unpaired reset, outside sign-off's
+# bench (tb/reset_depth/run.sh), and the same run seen to fail on an RTL copy whose LLR port keeps
+# receiving through a core reset.
+reset_depth:
+	tb/reset_depth/run.sh build/reset_depth
+
+reset_depth_test:
+	rm -rf build/reset_depth_test && mkdir -p build/reset_depth_test
+	cp -r rtl build/reset_depth_test/rtl
+	sed -i '/if (reset) begin/,/end else begin/{/receiving *<= 1.b0;/d}' build/reset_depth_test/rtl/llr_staging.sv
+	! diff -q rtl/llr_staging.sv build/reset_depth_test/rtl/llr_staging.sv > /dev/null
+	if tb/reset_depth/run.sh build/reset_depth_test build/reset_depth_test/rtl > build/reset_depth_test/run.log; then \
+		echo "reset_depth_test: the run passed an LLR port that ignores the core reset"; exit 1; fi
+	grep '^RESET DEPTH FAIL' build/reset_depth_test/run.log
+	@echo "reset_depth_test: the run failed the changed RTL, as it must"
 
 # Scan shift simulation of each level's gate netlist, the top flat with the partitions' own netlists.
 # An earlier stage serves too: make scan_netlists scan_shift SCAN_STAGE=clock

@@ -65,7 +65,11 @@ crossing check of R14, whose synchronizers sit at the top, are still open.
      - high
      - ``llr_first``, ``dec_first``, ``dec_last`` and ``dec_status``; beats
        are dropped after a core reset until one with ``llr_first``.
-     - Bench run ``core_reset`` at every beat position of both ports.
+     - Bench run ``core_reset`` at every beat position of both ports, with
+       a full clean codeword decoded after every 32nd unpaired reset;
+       ``make reset_depth`` runs it with one after every reset (outside
+       sign-off's bench, for its time), and ``make reset_depth_test`` sees
+       that run fail on an LLR port that keeps receiving through a reset.
    * - R7
      - A one-cycle core event between AXI edges was never sampled, and a
        two-cycle AXI strobe acted twice in the core.

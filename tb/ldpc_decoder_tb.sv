@@ -858,8 +858,10 @@ module ldpc_decoder_tb;
   // A core reset with beat b of the LLR port in flight, for every b. Beats
   // 192 to 255 are paired with beats 0 to 63 of the decision port, so each
   // of those resets also lands on a codeword being read out.
+  // A clean codeword is decoded after every 32nd of the unpaired resets, which
+  // keeps the run inside the bench's time; +clean_every=1 decodes one after
+  // each (make reset_depth, outside sign-off's bench).
   localparam int PAIRED_FROM = LLR_BEATS - DEC_BEATS;
-  localparam int CLEAN_EVERY = 32;
 
   task automatic run_core_reset();
     int          resets_first;
@@ -869,8 +871,17 @@ module ldpc_decoder_tb;
     int          clean;
     int          cut;
     int          pairing;
+    int          clean_every;
 
-    watchdog_cycles = 200000;
+    clean_every = 32;
+    void'($value$plusargs("clean_every=%d", clean_every));
+    if (clean_every < 1) begin
+      fail($sformatf("clean_every=%0d: give 1 or more", clean_every));
+      return;
+    end
+    // About 87,000 cycles at the default; each further clean codeword takes
+    // under 4,000
+    watchdog_cycles = clean_every >= 32 ? 200000 : 200000 + 4000 * (PAIRED_FROM / clean_every);
     load_case("resets", resets_first, resets_count);
     load_case("layers", layers_first, layers_count);
 
@@ -897,7 +908,7 @@ module ldpc_decoder_tb;
       if (pairing >= 0) begin
         u_monitor.hold(u_monitor.codewords_received, pairing);
         send_codeword(clean);
-      end else if (position % CLEAN_EVERY == CLEAN_EVERY - 1) begin
+      end else if (position % clean_every == clean_every - 1) begin
         send_codeword(clean);
         wait_decisions();
       end

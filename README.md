@@ -64,9 +64,12 @@ levels on the ECO partition's own run). Its first whole run had failed only
 now names the ECO partition's run. Both designs are signed off at every level
 and flat.
 
-**Open.** `signoff/pending` holds one row: the core-reset bench run decodes a
-full codeword after every 32nd of its first 192 resets, not after each (the
-bench's 40 s budget, which gate simulation and mutants repeat). The release
+**Open.** `signoff/pending` holds no row. The core-reset bench run decodes a
+full codeword after every 32nd of its first 192 resets (the bench's 40 s
+budget, which gate simulation and mutants repeat); `make reset_depth` runs it
+outside sign-off's bench with a full codeword after every reset (269 us
+simulated, 15 s), and `make reset_depth_test` sees it fail on an RTL copy
+whose LLR port keeps receiving through a core reset. The release
 run (`make signoff` from a clean checkout with an empty `build/`) has not been
 made. The signed-off ECO database took one more repair round and two naming
 fixes by hand-run steps of the committed scripts (`runs/late_eco.rst`); the
@@ -123,6 +126,7 @@ SRAM timing and power rest on typical-only views and are estimates.
 | Pair-minimum stage slack at SS | at least 350 ps | 393.3 ps (worst of the four merge trees: unit 0 input tree; 409.6, 435.7 and 472.9 ps for the others) on the finished frozen partition's extracted wires | 6c36ab9 database, `make pair_stage_slack` (script of this session's commit) |
 | Coverage | 90% of lines and branches | 100% and 100% | e98877d RTL, `signoff run` of each partition |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 (check's run), 27 of 30 and 18 of 20 (symbol's run) | e98877d RTL, `signoff run` of each partition, `runs/mutants.rst` |
+| Core reset at every LLR beat, then a full decode | a clean codeword after each reset (design review R6) | passes: 192 unpaired resets each followed by a decoded codeword, 64 paired with the decision port | this commit's bench, `make reset_depth` (15 s); `make reset_depth_test` fails the changed RTL |
 | Four-state reset simulation | no unknown control output after reset | 5 scenarios pass | e98877d, `make four_state` |
 | Scan | full scan, chains at every level | 8 chains a level; shift passes through every chain of every level's final netlist, the top flat through the partitions (1,097 to 1,098, 374 to 375 and 4,937 to 4,943 flops a chain, 39,510 in all) | 74c7273 and 87822ba, `make scan_shift` (the partitions' netlists are unchanged since; the top's ECO stage added 15 delay cells after it) |
 | Clock-pin slew at TT | at most 60 ps | 21.2 ps (check), 19.8 ps (symbol), 23.9 ps (top) | 6c36ab9 and 545e3cf, `signoff run` |
@@ -172,6 +176,7 @@ Other targets:
 | `make early` | `signoff run --early` on every level |
 | `make flat_timing` | flat timing of all levels from their sign-off outputs, with the partitions' port budgets |
 | `make four_state` | four-state reset simulation in Icarus |
+| `make reset_depth`, `make reset_depth_test` | the core_reset run with a full codeword after every reset, in Verilator; and that run seen to fail on a changed RTL copy |
 | `make targets` | utilization, outlines, SLVT share and top channels of the finished levels, and the summed IR drop |
 | `make scan_shift` | scan shift simulation of every chain in each level's final netlist, in Icarus |
 | `make channels_test` | the channel target seen to fail: the top with the symbol partition moved 2.016 um |
