@@ -417,10 +417,20 @@ $(LEVELS:%=%-signoff): %-signoff: %-finish
 
 ldpc_decoder-signoff: $(PARTITIONS:%=%-signoff)
 
-signoff: $(LEVELS:%=%-signoff) check_partition_eco-signoff
+# The frozen design's checks start once the top is signed off, and the ECO design's top once the ECO
+# partition is, so the two designs' runs go on side by side (make -k -j4 signoff). A release run of
+# every level took longer than one session when they ran one after the other.
+.PHONY: frozen_checks eco_signoff eco_checks
+frozen_checks: ldpc_decoder-signoff
+	$(MAKE) -k targets flat_timing scan_shift pair_stage_slack
+
+eco_signoff: check_partition_eco-signoff build/ldpc_decoder/finish.odb
 	$(MAKE) ldpc_decoder_eco-signoff
-	$(MAKE) -k targets flat_timing scan_shift pair_stage_slack flat_timing_eco check_partition_eco-scan_shift \
-		pair_stage_slack_eco
+
+eco_checks: eco_signoff
+	$(MAKE) -k flat_timing_eco check_partition_eco-scan_shift pair_stage_slack_eco
+
+signoff: frozen_checks eco_checks
 
 # Flat timing of the whole decoder from every level's sign-off output. A
 # development run (FLAT_DEVELOPMENT=1) takes placed databases from

@@ -170,7 +170,7 @@ Other targets:
 | `make bench` | testbench and mutants through `signoff` |
 | `make cases` | test cases from the reference model |
 | `make LEVEL-STAGE` | one stage of one level and those before it: synth, floorplan, place, clock, global_route, route, eco, finish |
-| `make LEVEL-signoff`, `make signoff` | `signoff run` on one level, or every level from a clean checkout, partitions first, then the project's own checks |
+| `make LEVEL-signoff`, `make -k -j4 signoff` | `signoff run` on one level, or every level of both designs from a clean checkout: partitions first, then the top and the ECO partition side by side, then each design's own checks (flat timing, scan shift, targets) as soon as its levels are signed off |
 | `make LEVEL-picture` | a partition's routing layers from its GDS, or the top's floorplan with its own signal wires, as a PNG |
 | `make LEVEL-place-timing` | placed timing at the slow and fast corners |
 | `make early` | `signoff run --early` on every level |
