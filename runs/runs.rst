@@ -110,6 +110,9 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-24  435c6cd  all, flat (ECO)   sign-off    +17.1  0     +10.2                 PASSED: no broken budget, least +32.5 ps
 12-24  89ae6c5  ldpc_decoder_eco  sign-off    +42.2  0     +12.6  0         0    FAIL on levels only (run name); DRC clean
 12-24  21134b7  ldpc_decoder_eco  sign-off    +42.2  0     +12.6  0         0    SIGNOFF PASS; levels on the ECO run
+12-24  0fbe386  symbol_partition  sign-off    +19.6  0     +10.2  0         0    SIGNOFF PASS; release run, from synthesis
+12-24  0fbe386  check_partition   sign-off    +40.1  0     +3.1   0         0    SIGNOFF PASS; release run, from synthesis
+12-24  0fbe386  all               reset depth                                   core_reset, a codeword after every reset: passes
 =====  =======  ================  ==========  =====  ====  =====  ========  ===  ==================================
 
 Records: ``synthesis.rst`` (cell counts and the list depth), ``placement.rst``
@@ -127,9 +130,10 @@ partitions' second build and the ECO stage), ``partition_third_build.rst``
 (the partitions' third build, with the estimate scaled to extraction), ``fourth_build.rst``
 (every level signed off, with flat timing and scan shift), ``top_fix.rst`` (the top's
 open sign-off items closed), ``late_eco.rst`` (the pair offset ECO on the
-check partition) and ``fifth_build.rst`` (views on the extracted wires, the top
+check partition), ``fifth_build.rst`` (views on the extracted wires, the top
 balanced on measured latency, the partitions' output budgets held at the top,
-flat timing passed). Pictures of
+flat timing passed) and ``release.rst`` (``make signoff`` from a clean
+checkout). Pictures of
 the placed levels: ``check_partition_place.png``, ``symbol_partition_place.png``
 and ``ldpc_decoder_place.png``; of the finished levels of the fourth build,
 from their GDS: ``check_partition_route.png``, ``symbol_partition_route.png``

@@ -64,14 +64,26 @@ levels on the ECO partition's own run). Its first whole run had failed only
 now names the ECO partition's run. Both designs are signed off at every level
 and flat.
 
+**Release run (`runs/release.rst`).** `make -j4 signoff` from a clean
+checkout with an empty `build/` started at 10:03 UTC on 2026-12-24 (c73dbb2;
+the checkout moved to 0fbe386 before the first sign-off run, no stage input
+changed). Both partitions were rebuilt from synthesis and end **SIGNOFF
+PASS** with every figure equal to the fifth build's (check +40.1/+3.1 ps,
+symbol +19.6/+10.2 ps). The top was rebuilt on them and its sign-off run was
+still in DRC when this was written; the ECO was rebuilt by the Makefile's
+chain from patch to repair with no hand step (full route 0 markers, port
+route 0, repair 84 cells added). This machine ran about half as fast as the
+fourth build's, so the ECO design's top and the flat checks had not started;
+release 1.0 is not stated until the run has ended. `make signoff` now starts
+each design's checks as soon as its levels are signed off.
+
 **Open.** `signoff/pending` holds no row. The core-reset bench run decodes a
 full codeword after every 32nd of its first 192 resets (the bench's 40 s
 budget, which gate simulation and mutants repeat); `make reset_depth` runs it
 outside sign-off's bench with a full codeword after every reset (269 us
 simulated, 15 s), and `make reset_depth_test` sees it fail on an RTL copy
 whose LLR port keeps receiving through a core reset. The release
-run (`make signoff` from a clean checkout with an empty `build/`) has not been
-made. The signed-off ECO database took one more repair round and two naming
+run has not ended (above). The signed-off ECO database took one more repair round and two naming
 fixes by hand-run steps of the committed scripts (`runs/late_eco.rst`); the
 Makefile now makes the names right at the patch, so a build from it differs
 in those steps and is untested until the release run. The top's registers
