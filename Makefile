@@ -107,8 +107,12 @@ SESSIONS_ldpc_decoder_eco := flow/partition/extract.tcl flow/ldpc_decoder/eco_bu
 stage_inputs = build/$(1)/$(PREVIOUS_$(2)) $(wildcard flow/lib.tcl flow/scan.tcl flow/route_lib.tcl flow/pins/* flow/$(1)/setup.tcl flow/$(1)/lib.tcl flow/partition/$(2).tcl) \
 	flow/$(1)/$(2).tcl $(wildcard constraints/$(1).*.sdc) $(VIEWS) \
 	$(if $(filter ldpc_decoder,$(1)),$(SESSIONS_$(1)_$(2)),$(SESSIONS_$(2)))
+# The partitions' views are named, not found by wildcard: a wildcard is read when make starts, so in a
+# clean build the top's stamps hashed no view, and the next make, which found them, built the top again.
+PARTITION_VIEWS := $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).lef \
+	$(foreach corner,fast slow typical,build/$(partition)/$(partition)_$(corner).lib))
 block_views = $(if $(filter ldpc_decoder,$(1)),$(PARTITIONS:%=build/%/$(BLOCK_STAGE).odb) \
-	$(wildcard $(PARTITIONS:%=build/%/*.lef) $(PARTITIONS:%=build/%/*.lib)) $(PARTITION_LATENCIES))
+	$(PARTITION_VIEWS) $(PARTITION_LATENCIES))
 
 # PARTITION CLOCK LATENCY
 # The mean clock arrival at each finished partition's registers from its clock pin, one corner a
@@ -121,8 +125,9 @@ build/stamps/$(1)-latency: FORCE build/$(1)/finish.odb build/$(1)/eco.spef flow/
 		$(wildcard constraints/$(1).*.sdc)
 	$$(call stamp,$(TOOL_VERSIONS))
 
-# The partition's ECO stage writes its extraction beside its database.
+# The partition's ECO stage writes its extraction beside its database, and the finish stage its views.
 build/$(1)/eco.spef: build/$(1)/eco.odb ;
+build/$(1)/$(1).lef $(foreach corner,fast slow typical,build/$(1)/$(1)_$(corner).lib): build/$(1)/finish.odb ;
 
 build/$(1)/$(1)_slow.latency build/$(1)/$(1)_fast.latency &: build/stamps/$(1)-latency
 	for corner in slow fast; do \
