@@ -43,25 +43,68 @@ same repair: at SS alone with the partitions' output hold budgets, -52.4 ps
 before and 14 delay cells (28 nets routed again); at FF alone, -5.6 ps and
 one cell. 0 router markers after its route, no DRT-1231.
 
-The late ECO (``build/check_partition_eco``): patched and placed at 12:21,
-routed from no wires by 14:04 (0 router markers, 94 minutes on 8 threads,
-23.2 GB at its peak), port registers into the pin fence at 14:05.
+The late ECO (``build/check_partition_eco``), by the Makefile's chain with no
+hand step: patched and placed at 12:21 (6,083 cells added with 15 registers,
+3,467 removed, largest legalization move 9.2 um, the 15 registers on the
+chains); every net routed from no wires with the frozen cells locked by 14:04
+(0 router markers, detailed route 94 minutes on 8 threads, 23.2 GB at its
+peak); 3 port registers moved into the pin fence, 11 nets routed again (0
+markers); extracted, -45.3 ps setup at SS and -41.1 ps hold at FF with 3 slew
+or capacitance pins; one repair round (84 cells added, 3 resized, 39 of the
+patch's cells moved, 233 nets routed again: 1,243, 256, 211 ... 36, 1, 0
+markers, 0 at 15:40); names stage found nothing to rename; extracted again,
++7.3 ps setup at SS, +6.7 ps hold at FF, no slew or capacitance pin; finished
+at 15:43. The signed-off ECO database of the previous build had taken a
+second repair round by hand (+17.2/+10.5 ps); the chain's one round now sees
+the right names and meets timing with less margin.
 
 Sign-off verdicts
 -----------------
 
-================  ============  =======  ======  =======  =======  ======
-Level             Verdict       Setup    Hold    IR drop  Cells    Ended
-================  ============  =======  ======  =======  =======  ======
-symbol_partition  SIGNOFF PASS  +19.6    +10.2   0.636%   30,549   12:16
-check_partition   SIGNOFF PASS  +40.1    +3.1    0.697%   75,381   13:01
-================  ============  =======  ======  =======  =======  ======
+===================  ============  =======  ======  =======  =======  ======
+Level                Verdict       Setup    Hold    IR drop  Cells    Ended
+===================  ============  =======  ======  =======  =======  ======
+symbol_partition     SIGNOFF PASS  +19.6    +10.2   0.636%   30,549   12:16
+check_partition      SIGNOFF PASS  +40.1    +3.1    0.697%   75,381   13:01
+ldpc_decoder         SIGNOFF PASS  +42.2    +12.6   1.558%   8,174    16:25
+check_partition_eco  SIGNOFF PASS  +7.3     +6.7    0.695%   78,081   16:26
+===================  ============  =======  ======  =======  =======  ======
 
-Setup in ps at SS, hold in ps at the worst corner (FF). Every figure equals
-the fifth build's (``runs/signoff.csv`` was not changed by ``--record``): the
-flow repeats exactly at its pinned thread counts. Mutants 29 of 30 and 18 of
-20 (check), 27 of 30 and 18 of 20 (symbol); coverage 100% of lines and
-branches at both.
+Setup in ps at SS, hold in ps at the worst corner (FF); IR drop the worse
+rail. The frozen levels' figures equal the fifth build's (``--record`` left
+their rows of ``runs/signoff.csv`` as they were): the flow repeats exactly at
+its pinned thread counts. Mutants 29 of 30 and 18 of 20 (check and ECO), 27
+of 30 and 18 of 20 (symbol), 28 of 30 and 18 of 20 (top); coverage 100% of
+lines and branches at every level. The top's DRC ran the deck on 256 of its
+1,280 windows in 10,877 s of its run (about three hours, against 67 minutes
+on the fourth build's machine). The ECO partition's run passed ``[frozen]``
+(pins, pin order, outline, placement with the 3,467 removed cells excepted)
+and its ``--record`` wrote its new figures to ``runs/signoff.csv``.
+
+The run stopped, and what was run by hand
+-----------------------------------------
+
+After the ECO partition's sign-off the Makefile's ``signoff`` recipe starts a
+second make for the ECO design's top. That make began to build the top again
+from its floorplan (16:28): the top's stages hashed the partitions' views
+through a wildcard, which the first make had read on an empty ``build/``, so
+its stamps held no view and the second make's did. The run was stopped there
+(the top's signed-off database and sign-off outputs untouched; only its
+floorplan database was written again), and 280aeea names the views in the
+Makefile. The frozen design's own checks and the ECO's scan and slack checks,
+which need no new database, were then run by hand in the same checkout, each
+with its make target's recipe. The ECO design's top (``eco_top.tcl`` and its
+``signoff run``, whose DRC alone takes about three hours on this machine) and
+the ECO design's flat timing, which reads that run's outputs, were not run:
+the session had no time for them. The release run has therefore not reached
+its end, and release 1.0 is not stated.
+
+``--release``
+-------------
+
+With ``signoff/pending`` empty, ``signoff run signoff/symbol_partition.toml
+--release -j 3`` on this build ended **SIGNOFF PASS** (29 passed, the lock
+among them, 26 minutes).
 
 Own checks
 ----------

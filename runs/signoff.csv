@@ -13,18 +13,18 @@ check_partition,synth_cells,67354
 check_partition,timed_endpoints,36664
 check_partition,wire_length_um,407263
 check_partition_eco,bench_throughput_mbps,3846
-check_partition_eco,cell_area_um2,10013.9
+check_partition_eco,cell_area_um2,10013.1
 check_partition_eco,core_area_um2,19153.7
 check_partition_eco,die_area_um2,19793.2
 check_partition_eco,excepted_endpoints,0
 check_partition_eco,exceptions,2
-check_partition_eco,hold_slack_ns,0.010501
+check_partition_eco,hold_slack_ns,0.006721
 check_partition_eco,period_ns,1
-check_partition_eco,power_mw,36.2748
-check_partition_eco,setup_slack_ns,0.017152
+check_partition_eco,power_mw,36.2742
+check_partition_eco,setup_slack_ns,0.00728
 check_partition_eco,synth_cells,69151
 check_partition_eco,timed_endpoints,36724
-check_partition_eco,wire_length_um,451966
+check_partition_eco,wire_length_um,451786
 ldpc_decoder,bench_throughput_mbps,3846
 ldpc_decoder,cell_area_um2,1150.16
 ldpc_decoder,core_area_um2,124055

@@ -67,15 +67,19 @@ and flat.
 **Release run (`runs/release.rst`).** `make -j4 signoff` from a clean
 checkout with an empty `build/` started at 10:03 UTC on 2026-12-24 (c73dbb2;
 the checkout moved to 0fbe386 before the first sign-off run, no stage input
-changed). Both partitions were rebuilt from synthesis and end **SIGNOFF
-PASS** with every figure equal to the fifth build's (check +40.1/+3.1 ps,
-symbol +19.6/+10.2 ps). The top was rebuilt on them and its sign-off run was
-still in DRC when this was written; the ECO was rebuilt by the Makefile's
-chain from patch to repair with no hand step (full route 0 markers, port
-route 0, repair 84 cells added). This machine ran about half as fast as the
-fourth build's, so the ECO design's top and the flat checks had not started;
-release 1.0 is not stated until the run has ended. `make signoff` now starts
-each design's checks as soon as its levels are signed off.
+changed). Every level was rebuilt from synthesis, the late ECO by the
+Makefile's chain with no hand step. **SIGNOFF PASS** at the check partition
+(+40.1/+3.1 ps), the symbol partition (+19.6/+10.2 ps) and the top (+42.2/+12.6
+ps), each figure equal to the fifth build's, and at the rebuilt ECO partition
+(+7.3/+6.7 ps, one repair round where the previous ECO took two by hand;
+`[frozen]` passed). Flat timing of the frozen design, `make targets` and scan
+shift of the ECO netlist pass on this build. The run was stopped at 16:28 when
+its second make began to build the top again (its stages hashed the
+partitions' views by a wildcard, fixed in 280aeea); the ECO design's top and
+flat timing were not run on this build for want of session time (the top's DRC
+alone took three hours on this machine). Release 1.0 is not stated until they
+have run. `signoff run --release` on the symbol partition ended **SIGNOFF
+PASS**.
 
 **Open.** `signoff/pending` holds no row. The core-reset bench run decodes a
 full codeword after every 32nd of its first 192 resets (the bench's 40 s
@@ -116,6 +120,10 @@ edge, is at most 11.988 um.
 
 Each figure names the commit of the scripts and the run that made it. The runs
 are recorded in `runs/`, and the sign-off figures are in `runs/signoff.csv`.
+The release run (0fbe386, `runs/release.rst`) rebuilt the frozen levels from
+a clean checkout and their `signoff run`s, flat timing and `make targets`
+gave every frozen figure below again, unchanged; the ECO rows name the build
+that each comes from.
 SRAM timing and power rest on typical-only views and are estimates.
 
 | Target | Specification | Measured | Commit, run |
@@ -145,6 +153,7 @@ SRAM timing and power rest on typical-only views and are estimates.
 | Routing | no router marker | 0 at every level | 6c36ab9 and 545e3cf, `signoff run` |
 | DRC, LVS, antenna | clean | clean at every level, the top on 256 of its 1,280 windows; LVS passes at every level (DRC on the deck's sampled windows, no class beyond a stock block's; LVS by connectivity, as ASAP7 has no deck; no antenna rules) | 6c36ab9 and 545e3cf, `signoff run` |
 | Late ECO: check-node partition sign-off | SIGNOFF PASS, frozen pins, outline and placement | SIGNOFF PASS: setup +17.2 ps (SS), hold +10.5 ps (FF), IR 0.695%, 6,182 cells added and 3,467 removed, 0 frozen cells moved, 29 of 30 and 18 of 20 mutants | 435c6cd, `signoff run signoff/check_partition_eco.toml`, `runs/late_eco.rst` |
+| Late ECO, release run: check-node partition sign-off | SIGNOFF PASS, frozen pins, outline and placement | SIGNOFF PASS: setup +7.3 ps (SS), hold +6.7 ps (FF), IR 0.695%, 78,081 cells, `[frozen]` passed; built by the Makefile's chain with one repair round | 0fbe386, `signoff run signoff/check_partition_eco.toml` in the release run, `runs/release.rst` |
 | Late ECO: flat timing, ECO partition in all four places | held at every partition pin | passed in func and shift at SS and FF, no broken budget; setup +17.1 ps, hold +10.2 ps | 435c6cd (ECO) and 545e3cf (top), `flow/flat_timing.py --reports build/flat_timing_eco` |
 | Late ECO: offset stage slack at SS | positive (the frozen stage kept at least 350 ps for it) | 72.2 ps worst (unit 1 output tree, 472.9 ps frozen); 152.5 to 224.5 ps in the others | 435c6cd, `make pair_stage_slack_eco` |
 | Late ECO: scan | the 15 new registers on the chains | 8 chains pass shift through the ECO netlist, 8,793 flops | 435c6cd, `make check_partition_eco-scan_shift` |
