@@ -102,9 +102,31 @@ its end, and release 1.0 is not stated.
 ``--release``
 -------------
 
-With ``signoff/pending`` empty, ``signoff run signoff/symbol_partition.toml
---release -j 3`` on this build ended **SIGNOFF PASS** (29 passed, the lock
-among them, 26 minutes).
+With ``signoff/pending`` empty, ``signoff run signoff/NAME.toml --release -j
+3`` on this build, beside the runs above:
+
+================  ============  ====================================  ==========
+Level             Verdict       Checks                                Time
+================  ============  ====================================  ==========
+symbol_partition  SIGNOFF PASS  29 passed, the lock among them        26 min
+check_partition   SIGNOFF PASS  29 passed, the lock among them        49 min      
+================  ============  ====================================  ==========
+
+The top's and the two ECO configurations' ``--release`` runs were not made
+(the top's DRC alone takes three hours on this machine).
+
+Own checks on this build
+------------------------
+
+Run by hand with their make targets' recipes after the stop (see above):
+
+- ``make targets``: utilization and outline at the floorplan, SLVT share,
+  top channels (widest 11.988 um) and summed IR drop (2.114% VDD, 2.250% VSS)
+  all pass, the same as the fifth build.
+- ``make flat_timing``: **PASSED** in func and shift at SS and FF, no broken
+  budget, no unannotated net: setup +19.6 ps (SS), hold +3.1 ps (FF), least
+  budget margin +41.6 ps (SS) and +32.5 ps (FF), 9 to 10 minutes a session.
+- ``make check_partition_eco-scan_shift``: 8 chains, 8,793 flops, PASS.
 
 Own checks
 ----------

@@ -78,8 +78,8 @@ its second make began to build the top again (its stages hashed the
 partitions' views by a wildcard, fixed in 280aeea); the ECO design's top and
 flat timing were not run on this build for want of session time (the top's DRC
 alone took three hours on this machine). Release 1.0 is not stated until they
-have run. `signoff run --release` on the symbol partition ended **SIGNOFF
-PASS**.
+have run. `signoff run --release` on both partitions ended **SIGNOFF PASS**; the top's
+and the ECO configurations' were not made.
 
 **Open.** `signoff/pending` holds no row. The core-reset bench run decodes a
 full codeword after every 32nd of its first 192 resets (the bench's 40 s
