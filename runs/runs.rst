@@ -112,7 +112,14 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-24  21134b7  ldpc_decoder_eco  sign-off    +42.2  0     +12.6  0         0    SIGNOFF PASS; levels on the ECO run
 12-24  0fbe386  symbol_partition  sign-off    +19.6  0     +10.2  0         0    SIGNOFF PASS; release run, from synthesis
 12-24  0fbe386  check_partition   sign-off    +40.1  0     +3.1   0         0    SIGNOFF PASS; release run, from synthesis
-12-24  0fbe386  all               reset depth                                   core_reset, a codeword after every reset: passes
+12-24  0fbe386  all               reset dep.                                     core_reset, a codeword after every reset
+12-24  0fbe386  ldpc_decoder      sign-off    +42.2  0     +12.6  0         0    SIGNOFF PASS; release run, DRC 3 h
+12-24  0fbe386  check_partition   ECO repair  +7.3   0     +6.7             0    release run, Makefile chain, one round: 84 cells
+12-24  0fbe386  check_partition   sign-off    +7.3   0     +6.7   0         0    ECO: SIGNOFF PASS; release run; 78,081 cells
+12-24  0fbe386  all, flat         sign-off    +19.6  0     +3.1                  PASSED: release run, no broken budget
+12-24  0fbe386  check_partition   scan shift                                     ECO: 8 chains pass, 8,793 flops
+12-24  0fbe386  symbol_partition  release                                        SIGNOFF PASS with --release
+12-24  0fbe386  check_partition   release                                        SIGNOFF PASS with --release
 =====  =======  ================  ==========  =====  ====  =====  ========  ===  ==================================
 
 Records: ``synthesis.rst`` (cell counts and the list depth), ``placement.rst``
