@@ -253,7 +253,7 @@ $(ECO_OUT)/finish.odb: $(ECO_FROZEN_DIR)/finish.odb $(ECO_FROZEN_DIR)/synth.v $(
 	cat $(ECO_OUT)/reports/late_eco.rpt $(ECO_OUT)/reports/eco.rpt $(ECO_OUT)/reports/finish.rpt
 
 check_partition_eco-signoff: $(ECO_OUT)/finish.odb
-	signoff run signoff/check_partition_eco.toml -j $(NUM_THREADS) -D frozen_dir=$(ECO_FROZEN_DIR) $(SIGNOFF_FLAGS) \
+	signoff run signoff/check_partition_eco.toml -j $(SIGNOFF_THREADS) -D frozen_dir=$(ECO_FROZEN_DIR) $(SIGNOFF_FLAGS) \
 		--out build/signoff/check_partition_eco
 
 # The decoder with the ECO partition in all four places: the top's frozen database with the ECO's views,
@@ -269,7 +269,7 @@ $(ECO_TOP)/finish.odb: $(ECO_OUT)/finish.odb build/ldpc_decoder/finish.odb flow/
 		-threads $(NUM_THREADS) -log $(ECO_TOP)/eco_top.log flow/ldpc_decoder/eco_top.tcl
 
 ldpc_decoder_eco-signoff: $(ECO_TOP)/finish.odb build/eco/ldpc_decoder.json
-	signoff run signoff/ldpc_decoder_eco.toml -j $(NUM_THREADS) -D check_dir=$(ECO_OUT) -D top_dir=$(ECO_TOP) \
+	signoff run signoff/ldpc_decoder_eco.toml -j $(SIGNOFF_THREADS) -D check_dir=$(ECO_OUT) -D top_dir=$(ECO_TOP) \
 		-D check_report=build/signoff/check_partition_eco/report.json \
 		-D design_file=build/eco/ldpc_decoder.json $(SIGNOFF_FLAGS) \
 		--out build/signoff/ldpc_decoder_eco
@@ -416,9 +416,12 @@ ldpc_decoder-picture: ldpc_decoder-finish
 # Each level's run reads its finished database and GDS. The partitions go first, since the top's run
 # needs their verdicts. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+# Workers of each signoff run. Its verdicts and figures do not depend on them; the top's DRC, most of
+# its run, took three hours with 4 on the release run's machine.
+SIGNOFF_THREADS ?= $(NUM_THREADS)
 
 $(LEVELS:%=%-signoff): %-signoff: %-finish
-	signoff run signoff/$*.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$*
 
 ldpc_decoder-signoff: $(PARTITIONS:%=%-signoff)
 
