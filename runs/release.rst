@@ -94,9 +94,10 @@ floorplan database was written again), and 280aeea names the views in the
 Makefile. The frozen design's own checks and the ECO's scan and slack checks,
 which need no new database, were then run by hand in the same checkout, each
 with its make target's recipe. The ECO design's top (``eco_top.tcl`` and its
-``signoff run``, whose DRC alone takes about three hours on this machine) and
-the ECO design's flat timing, which reads that run's outputs, were not run:
-the session had no time for them. The release run has therefore not reached
+``signoff run``, whose DRC alone takes about three hours on this machine) was
+not run: the session had no time for it. The ECO design's flat timing, whose
+target reads that run's outputs, was run with the frozen top's outputs
+instead (below). The release run has therefore not reached
 its end, and release 1.0 is not stated.
 
 ``--release``
@@ -127,6 +128,21 @@ Run by hand with their make targets' recipes after the stop (see above):
   budget, no unannotated net: setup +19.6 ps (SS), hold +3.1 ps (FF), least
   budget margin +41.6 ps (SS) and +32.5 ps (FF), 9 to 10 minutes a session.
 - ``make check_partition_eco-scan_shift``: 8 chains, 8,793 flops, PASS.
+- ``make scan_shift``: every chain of every level's final netlist passes,
+  the top flat through the partitions' netlists (39,510 flops on 8 chains,
+  9,950 shift cycles), now with the top's ECO-stage delay cells in place.
+- Flat timing of the ECO design, the rebuilt ECO partition in all four
+  places: ``flow/flat_timing.py --reports build/flat_timing_eco`` with the
+  ECO partition's and the symbol partition's sign-off outputs and, for the
+  top, the frozen top's sign-off outputs in place of the ECO top's run,
+  which was not made (the ECO top is the frozen top's netlist and layout,
+  which its ``[frozen]`` table keeps). **PASSED** in func and shift at SS
+  and FF, no broken budget: setup +7.3 ps (SS), hold +6.7 ps (FF), least
+  budget margin +45.2 ps (SS) and +32.5 ps (FF).
+- ``make pair_stage_slack``: 393.3, 435.7, 409.6 and 472.9 ps against the
+  350 ps reserve, as before; ``make pair_stage_slack_eco`` on the rebuilt
+  ECO: 167.1, 227.5, 152.8 and 70.4 ps (unit 1 output tree the least), all
+  met.
 
 Own checks
 ----------

@@ -120,6 +120,9 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-24  0fbe386  check_partition   scan shift                                     ECO: 8 chains pass, 8,793 flops
 12-24  0fbe386  symbol_partition  release                                        SIGNOFF PASS with --release
 12-24  0fbe386  check_partition   release                                        SIGNOFF PASS with --release
+12-24  0fbe386  all, flat (ECO)   sign-off    +7.3   0     +6.7                  PASSED: release run, frozen top's outputs
+12-24  0fbe386  ldpc_decoder      scan shift                                     8 chains pass, flat, final netlists
+12-24  0fbe386  check_partition   ECO stage                                      offset stage worst 70.4 ps, all met
 =====  =======  ================  ==========  =====  ====  =====  ========  ===  ==================================
 
 Records: ``synthesis.rst`` (cell counts and the list depth), ``placement.rst``

@@ -72,13 +72,16 @@ Makefile's chain with no hand step. **SIGNOFF PASS** at the check partition
 (+40.1/+3.1 ps), the symbol partition (+19.6/+10.2 ps) and the top (+42.2/+12.6
 ps), each figure equal to the fifth build's, and at the rebuilt ECO partition
 (+7.3/+6.7 ps, one repair round where the previous ECO took two by hand;
-`[frozen]` passed). Flat timing of the frozen design, `make targets` and scan
-shift of the ECO netlist pass on this build. The run was stopped at 16:28 when
+`[frozen]` passed). Flat timing of the frozen design, `make targets`, scan shift
+of every level (the top flat, with its ECO-stage cells) and of the ECO
+netlist, and the pair-minimum stage slack pass on this build. The run was stopped at 16:28 when
 its second make began to build the top again (its stages hashed the
-partitions' views by a wildcard, fixed in 280aeea); the ECO design's top and
-flat timing were not run on this build for want of session time (the top's DRC
-alone took three hours on this machine). Release 1.0 is not stated until they
-have run. `signoff run --release` on both partitions ended **SIGNOFF PASS**; the top's
+partitions' views by a wildcard, fixed in 280aeea); the ECO design's top was not
+signed off on this build for want of session time (the top's DRC alone took
+three hours on this machine). Flat timing of the ECO design on this build,
+with the frozen top's sign-off outputs in place of that run's, passes (+7.3
+ps setup at SS, +6.7 ps hold at FF, no broken budget). Release 1.0 is not
+stated until the ECO design's top has run. `signoff run --release` on both partitions ended **SIGNOFF PASS**; the top's
 and the ECO configurations' were not made.
 
 **Open.** `signoff/pending` holds no row. The core-reset bench run decodes a
@@ -93,9 +96,7 @@ Makefile now makes the names right at the patch, so a build from it differs
 in those steps and is untested until the release run. The top's registers
 are clocked 25 to 44 ps after the partitions' at SS (no count of balance
 buffers matches both corners), which the top's ECO stage answers with delay
-on its side of the partitions' output budgets. The flat scan shift of the top
-was not run again on this build (its ECO stage added 15 delay cells since).
-The partitions' and the top's ECO stages still retry DRT-1231 in one session.
+on its side of the partitions' output budgets. The partitions' and the top's ECO stages still retry DRT-1231 in one session.
 
 The RTL is frozen at commit e98877d. Later RTL changes need a reason from a
 report, a review or a failing test. The outlines that the utilization targets
@@ -148,12 +149,13 @@ SRAM timing and power rest on typical-only views and are estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 (check's run), 27 of 30 and 18 of 20 (symbol's run) | e98877d RTL, `signoff run` of each partition, `runs/mutants.rst` |
 | Core reset at every LLR beat, then a full decode | a clean codeword after each reset (design review R6) | passes: 192 unpaired resets each followed by a decoded codeword, 64 paired with the decision port | this commit's bench, `make reset_depth` (15 s); `make reset_depth_test` fails the changed RTL |
 | Four-state reset simulation | no unknown control output after reset | 5 scenarios pass | e98877d, `make four_state` |
-| Scan | full scan, chains at every level | 8 chains a level; shift passes through every chain of every level's final netlist, the top flat through the partitions (1,097 to 1,098, 374 to 375 and 4,937 to 4,943 flops a chain, 39,510 in all) | 74c7273 and 87822ba, `make scan_shift` (the partitions' netlists are unchanged since; the top's ECO stage added 15 delay cells after it) |
+| Scan | full scan, chains at every level | 8 chains a level; shift passes through every chain of every level's final netlist, the top flat through the partitions (1,097 to 1,098, 374 to 375 and 4,937 to 4,943 flops a chain, 39,510 in all) | 0fbe386, `make scan_shift` on the release run's final netlists (the top with its ECO-stage cells) |
 | Clock-pin slew at TT | at most 60 ps | 21.2 ps (check), 19.8 ps (symbol), 23.9 ps (top) | 6c36ab9 and 545e3cf, `signoff run` |
 | Routing | no router marker | 0 at every level | 6c36ab9 and 545e3cf, `signoff run` |
 | DRC, LVS, antenna | clean | clean at every level, the top on 256 of its 1,280 windows; LVS passes at every level (DRC on the deck's sampled windows, no class beyond a stock block's; LVS by connectivity, as ASAP7 has no deck; no antenna rules) | 6c36ab9 and 545e3cf, `signoff run` |
 | Late ECO: check-node partition sign-off | SIGNOFF PASS, frozen pins, outline and placement | SIGNOFF PASS: setup +17.2 ps (SS), hold +10.5 ps (FF), IR 0.695%, 6,182 cells added and 3,467 removed, 0 frozen cells moved, 29 of 30 and 18 of 20 mutants | 435c6cd, `signoff run signoff/check_partition_eco.toml`, `runs/late_eco.rst` |
 | Late ECO, release run: check-node partition sign-off | SIGNOFF PASS, frozen pins, outline and placement | SIGNOFF PASS: setup +7.3 ps (SS), hold +6.7 ps (FF), IR 0.695%, 78,081 cells, `[frozen]` passed; built by the Makefile's chain with one repair round | 0fbe386, `signoff run signoff/check_partition_eco.toml` in the release run, `runs/release.rst` |
+| Late ECO, release run: flat timing, ECO partition in all four places | held at every partition pin | passed in func and shift at SS and FF, no broken budget; setup +7.3 ps, hold +6.7 ps, least budget +32.5 ps | 0fbe386, `flow/flat_timing.py --reports build/flat_timing_eco` with the frozen top's sign-off outputs (the ECO top's run not made), `runs/release.rst` |
 | Late ECO: flat timing, ECO partition in all four places | held at every partition pin | passed in func and shift at SS and FF, no broken budget; setup +17.1 ps, hold +10.2 ps | 435c6cd (ECO) and 545e3cf (top), `flow/flat_timing.py --reports build/flat_timing_eco` |
 | Late ECO: offset stage slack at SS | positive (the frozen stage kept at least 350 ps for it) | 72.2 ps worst (unit 1 output tree, 472.9 ps frozen); 152.5 to 224.5 ps in the others | 435c6cd, `make pair_stage_slack_eco` |
 | Late ECO: scan | the 15 new registers on the chains | 8 chains pass shift through the ECO netlist, 8,793 flops | 435c6cd, `make check_partition_eco-scan_shift` |
