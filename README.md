@@ -90,10 +90,12 @@ budget, which gate simulation and mutants repeat); `make reset_depth` runs it
 outside sign-off's bench with a full codeword after every reset (269 us
 simulated, 15 s), and `make reset_depth_test` sees it fail on an RTL copy
 whose LLR port keeps receiving through a core reset. The release
-run has not ended (above). The signed-off ECO database took one more repair round and two naming
-fixes by hand-run steps of the committed scripts (`runs/late_eco.rst`); the
-Makefile now makes the names right at the patch, so a build from it differs
-in those steps and is untested until the release run. The top's registers
+run has not ended (above): the ECO design's top is not signed off on the
+release build, and the top's and both ECO configurations' `--release` runs
+and `make handoff` were not made on it. The ECO that the Makefile's chain
+builds (release run: +7.3 ps setup, +6.7 ps hold) has thinner margins than
+the earlier ECO database, which took a second repair round by hand-run steps
+(+17.2/+10.5 ps, `runs/late_eco.rst`). The top's registers
 are clocked 25 to 44 ps after the partitions' at SS (no count of balance
 buffers matches both corners), which the top's ECO stage answers with delay
 on its side of the partitions' output budgets. The partitions' and the top's ECO stages still retry DRT-1231 in one session.
