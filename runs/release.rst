@@ -95,7 +95,7 @@ Makefile. The frozen design's own checks and the ECO's scan and slack checks,
 which need no new database, were then run by hand in the same checkout, each
 with its make target's recipe. The ECO design's top (``eco_top.tcl`` and its
 ``signoff run``, whose DRC alone takes about three hours on this machine) was
-not run: the session had no time for it. The ECO design's flat timing, whose
+not run: the run was out of time. The ECO design's flat timing, whose
 target reads that run's outputs, was run with the frozen top's outputs
 instead (below). The release run has therefore not reached
 its end, and release 1.0 is not stated.

@@ -77,7 +77,7 @@ of every level (the top flat, with its ECO-stage cells) and of the ECO
 netlist, and the pair-minimum stage slack pass on this build. The run was stopped at 16:28 when
 its second make began to build the top again (its stages hashed the
 partitions' views by a wildcard, fixed in 280aeea); the ECO design's top was not
-signed off on this build for want of session time (the top's DRC alone took
+signed off on this build: the run was out of time (the top's DRC alone took
 three hours on this machine). Flat timing of the ECO design on this build,
 with the frozen top's sign-off outputs in place of that run's, passes (+7.3
 ps setup at SS, +6.7 ps hold at FF, no broken budget). Release 1.0 is not
@@ -146,7 +146,7 @@ SRAM timing and power rest on typical-only views and are estimates.
 | Static IR drop per rail | 3% (0.75% per partition, 2.25% top) | 0.697% (check), 0.636% (symbol), 1.416% (VDD) and 1.558% (VSS) at the top; summed 2.114% (VDD) and 2.250% (VSS) | 6c36ab9 and 545e3cf, `signoff run` of each level and `make targets` |
 | SRAM power against the stated figures | 5.1 mW per check partition, 19.2 mW symbol | 6.35 mW (check), 21.52 mW (symbol): the stated figures plus the macros' Liberty leakage (128.9 uW each) and output switching; the IR-drop analysis places the same powers (`doc/integration.rst`) | 6c36ab9, `signoff run` |
 | Cells per level | planned 67,000, 20,000 and 6,000 (the specification's limits, corrected at the first synthesis from 24,000, 18,000 and 12,000) | synthesized 67,354, 19,407, 5,633; finished 75,381, 30,549 and 8,174 | 6c36ab9 and 545e3cf, `signoff run`; 1d0bd25, `runs/synthesis.rst` |
-| Pair-minimum stage slack at SS | at least 350 ps | 393.3 ps (worst of the four merge trees: unit 0 input tree; 409.6, 435.7 and 472.9 ps for the others) on the finished frozen partition's extracted wires | 6c36ab9 database, `make pair_stage_slack` (script of this session's commit) |
+| Pair-minimum stage slack at SS | at least 350 ps | 393.3 ps (worst of the four merge trees: unit 0 input tree; 409.6, 435.7 and 472.9 ps for the others) on the finished frozen partition's extracted wires | 6c36ab9 database, `make pair_stage_slack`; the same on the release run (0fbe386) |
 | Coverage | 90% of lines and branches | 100% and 100% | e98877d RTL, `signoff run` of each partition |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 (check's run), 27 of 30 and 18 of 20 (symbol's run) | e98877d RTL, `signoff run` of each partition, `runs/mutants.rst` |
 | Core reset at every LLR beat, then a full decode | a clean codeword after each reset (design review R6) | passes: 192 unpaired resets each followed by a decoded codeword, 64 paired with the decision port | this commit's bench, `make reset_depth` (15 s); `make reset_depth_test` fails the changed RTL |
