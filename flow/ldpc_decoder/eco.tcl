@@ -50,17 +50,36 @@ puts $stream [format "fast min worst_slack_ps %.1f" $hold_slack]
 close $stream
 report_checks -path_delay min -digits 1 > [report_file $level eco.fast.before.rpt]
 
-# The stage repairs where the routed top keeps less than 5 ps of hold at FF.
+# Slew and capacitance at FF on the extracted wires. The global-route sessions repair them on estimated
+# wires. On a rebuild of the top, sign-off found one placement buffer's net of 51 loads at 326 ps of
+# slew at FF against the limit of 320 ps (313 ps at SS), which those sessions had left under the limit.
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+set stream [open $file a]
+puts $stream "fast pins over the slew limit $slew_misses, over the capacitance limit $cap_misses"
+close $stream
+report_check_types -max_slew -max_capacitance -violators > [report_file $level eco.fast.electrical.rpt]
+
+# The stage repairs where the routed top keeps less than 5 ps of hold at FF, or breaks a slew or
+# capacitance limit there.
+set repair_hold [expr {$hold_slack < 5.0}]
+set repair_electrical [expr {$slew_misses > 0 || $cap_misses > 0}]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-if {$hold_slack < 5.0} {
+if {$repair_hold || $repair_electrical} {
   set cells {}
   foreach inst [[block] getInsts] {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  allow_hold_cells
-  repair_timing -hold -hold_margin 10
+  if {$repair_electrical} {
+    bar_delay_cells
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+  if {$repair_hold} {
+    allow_hold_cells
+    repair_timing -hold -hold_margin 10
+  }
 
   # Only new and resized cells move in legalization.
   set locked {}
@@ -101,9 +120,11 @@ if {$hold_slack < 5.0} {
   puts $stream "repair: [expr {[llength [[block] getInsts]] - [dict size $cells]}] cells added, [dict size $changed] nets routed again"
   puts $stream [format "after repair, the new nets estimated: fast min worst_slack_ps %.1f" \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+  puts $stream "after repair, the new nets estimated: fast pins over the slew limit\
+    [sta::max_slew_violation_count], over the capacitance limit [sta::max_capacitance_violation_count]"
   close $stream
 }
-if {$hold_slack < 5.0 || [llength $budget_nets] > 0} {
+if {$repair_hold || $repair_electrical || [llength $budget_nets] > 0} {
   # The route stage's settings: eight threads, at most sixteen passes
   set_thread_count 8
   set retried [detailed_route_retrying 3 -output_drc [report_file $level eco_drc.rpt] -droute_end_iter 16 -verbose 1]
