@@ -50,6 +50,60 @@ puts $stream [format "fast min worst_slack_ps %.1f" $hold_slack]
 close $stream
 report_checks -path_delay min -digits 1 > [report_file $level eco.fast.before.rpt]
 
+# A net whose loads break the slew limit on the extracted wires gets a buffer for the half of its loads
+# that lie furthest from its driver, placed at their centre. repair_design found the one such net of a
+# rebuild but changed nothing, since it judged its fixes on wire-load estimates (EST-0027), and the
+# net was the wire's doing (17.7 ps at the driver, 326 ps at the far loads).
+proc split_slow_nets {report file} {
+  set stream [open $report]
+  set pins {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $stream
+  set nets {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "split_slow_nets: pin $name of $report not found"
+    }
+    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+  set split 0
+  foreach net_name [dict keys $nets] {
+    set net [get_nets $net_name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "split_slow_nets: $net_name has no single driving cell pin"
+    }
+    set origin [[[block] findInst [get_full_name [get_cells -of_objects $driver]]] getLocation]
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set location [[[block] findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
+      set distance [expr {abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1])}]
+      lappend loads [list $distance $pin $location]
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set x 0
+    set y 0
+    foreach load $far {
+      set x [expr {$x + [lindex $load 2 0]}]
+      set y [expr {$y + [lindex $load 2 1]}]
+    }
+    set x [ord::dbu_to_microns [expr {$x / [llength $far]}]]
+    set y [ord::dbu_to_microns [expr {$y / [llength $far]}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -load_pins [lmap load $far {lindex $load 1}] \
+      -location [list $x $y] -buffer_name slew_split_$split -net_name slew_split_$split
+    set stream [open $file a]
+    puts $stream "slew: $net_name split, [llength $far] of [llength $loads] loads behind slew_split_$split at $x $y um"
+    close $stream
+    incr split
+  }
+}
+
 # Slew and capacitance at FF on the extracted wires. The global-route sessions repair them on estimated
 # wires. On a rebuild of the top, sign-off found one placement buffer's net of 51 loads at 326 ps of
 # slew at FF against the limit of 320 ps (313 ps at SS), which those sessions had left under the limit.
@@ -73,8 +127,7 @@ if {$repair_hold || $repair_electrical} {
   }
   global_route -start_incremental
   if {$repair_electrical} {
-    bar_delay_cells
-    repair_design -slew_margin 10 -cap_margin 10
+    split_slow_nets [report_file $level eco.fast.electrical.rpt] $file
   }
   if {$repair_hold} {
     allow_hold_cells
