@@ -100,6 +100,74 @@ target reads that run's outputs, was run with the frozen top's outputs
 instead (below). The release run has therefore not reached
 its end, and release 1.0 is not stated.
 
+Second part: the top rebuilt, its slew fixed, both tops signed off
+-------------------------------------------------------------------
+
+The build above was kept, and the checkout moved to 9c533cc (the Makefile's
+named partition views and ``SIGNOFF_THREADS``, documents; no stage script or
+constraint changed). Making every stamp of the build again showed that only
+the top's stamps had changed, as 280aeea makes them hash the partitions'
+views, which the first part's had not; make then built the top again from
+its floorplan (17:24 to 18:20). The partitions and the ECO were not touched.
+
+**The rebuilt top differed from the first part's.** Its clock stage gave the
+fifth build's figures (+6.6 ps setup at SS, +13.0 ps hold at FF), but its
+global route read -23.7 ps of setup before repair where the fifth build's
+read -24.6 ps, and its ECO stage -47.8 ps at SS before its budget repair (14
+cells) and -2.7 ps at FF (1 cell), where the first part's top, like the
+fifth build's, read -52.4 and -5.6 ps; 8,173 cells against 8,174. A second
+run of the global-route stage in a scratch folder, on the same clock
+database, gave this rebuild's figures again. The stage's scripts, the
+partitions' views and latency tables and the tools were the same as in the
+first part (the same machine, booted before the first part began); the cause
+was not found. The flow repeats within a session; between the first part and
+this one the top did not.
+
+**Its sign-off found one slew miss.** ``signoff run --release`` of the
+rebuilt top and the ECO top's ``signoff run`` (both at ``-j 6``, 18:20) failed
+``electrical``: 11 pins of one net (``net810``, a placement buffer BUFx10
+driving 51 loads about 30 um north of it) at up to 326 ps of slew at FF
+against the limit of 320 ps (313 ps at SS, 17.7 ps at the driver: the
+wire's doing). Both runs were stopped in their DRC at 19:01, since the top
+had to change. The global-route sessions repair slew on estimated wires, and
+the ECO stage, the first on extracted wires, repaired only hold.
+
+Fix: the top's ECO stage counts slew and capacitance misses at FF on the
+extracted wires, lists them (``eco.fast.electrical.rpt``) and repairs them in
+its incremental round. ``repair_design`` (dd0a906) found the miss but changed
+nothing, since it judged its fixes on wire-load estimates (EST-0027); 0e7088b
+puts the half of such a net's loads furthest from its driver behind a BUFx4
+at their centre (``split_slow_nets``). ``make ldpc_decoder-finish`` redid the
+ECO and finish stages (19:44 to 20:16): 26 of the 51 loads behind
+``slew_split_0``, the FF hold repair one cell, 0 router markers, 8,174 cells.
+A probe on the ECO database, extracted with the flow's rules: no slew or
+capacitance miss at FF or SS, worst slew 253.3 ps at FF and 266.6 ps at SS.
+
+Then ``signoff run --record`` of both tops, side by side with ``-j 7``
+(20:17; the first try of the ECO top with ``--release --record`` had stopped
+at once: the command writes the record only in a run of its own):
+
+=================  ============  =======  ======  =======  =====  ======
+Level              Verdict       Setup    Hold    IR drop  Cells  Ended
+=================  ============  =======  ======  =======  =====  ======
+ldpc_decoder       SIGNOFF PASS  +51.2    +11.1   1.558%   8,174  22:30
+ldpc_decoder_eco   SIGNOFF PASS  +51.2    +11.1   1.558%   8,174  22:34
+=================  ============  =======  ======  =======  =====  ======
+
+29 checks passed at the top and 30 at the ECO top, whose ``[frozen]``
+(netlist, placement, pins, pin order, outline of the rebuilt top) passed
+with 0 changes and whose ``levels`` read the ECO partition's run. Worst setup
+at SS ``llr_first`` to ``u_llr_staging.fill_row[2]`` (+51.2 ps, +42.2 on the
+first part's top); worst hold at FF into a staging register file's
+``wd_in[42]`` (+11.1 ps, +12.6 before); worst slew 266.6 ps at SS and 253.3
+ps at FF; DRC clean on the deck's 256 sampled windows (7,942 s of the run at
+``-j 7``), LVS clean, IR drop 1.416% VDD and 1.558% VSS. ``--record`` wrote
+the new top rows of ``runs/signoff.csv`` (setup, hold, power, area and wire
+length of both top configurations).
+
+``make scan_shift SCAN_LEVELS=ldpc_decoder`` on the rebuilt top's netlist,
+flat through the partitions' netlists: 8 chains, 39,510 flops, PASS.
+
 ``--release``
 -------------
 
@@ -113,13 +181,35 @@ symbol_partition  SIGNOFF PASS  29 passed, the lock among them        26 min
 check_partition   SIGNOFF PASS  29 passed, the lock among them        49 min      
 ================  ============  ====================================  ==========
 
-The top's and the two ECO configurations' ``--release`` runs were not made
-(the top's DRC alone takes three hours on this machine).
+In the second part, ``signoff run signoff/check_partition_eco.toml
+--release -j 4`` (about 17:55 to 18:37): **SIGNOFF PASS**, 30 passed, the lock and
+the record among them. The tops' ``--release`` runs (``-j 6``, into
+``build/signoff/ldpc_decoder.release`` and ``ldpc_decoder_eco.release``) were
+started at 22:44, after the ``--record`` runs, and had not ended when this
+record was written.
 
 Own checks on this build
 ------------------------
 
-Run by hand with their make targets' recipes after the stop (see above):
+Second part, on the rebuilt top's sign-off outputs (22:34 to 22:46), each with
+its make target:
+
+- ``make flat_timing``: **PASSED** in func and shift at SS and FF, no broken
+  budget, no unannotated net: setup +19.6 ps (SS), hold +3.1 ps (FF), least
+  budget margin +40.9 ps (SS) and +36.2 ps (FF), 9.0 to 9.7 minutes a session.
+- ``make flat_timing_eco``, now on the ECO top's own run: **PASSED** in both
+  modes at SS and FF, no broken budget: setup +7.3 ps, hold +6.7 ps, least
+  budget margin +44.5 ps (SS) and +36.2 ps (FF). Its first start failed at
+  once, because it and ``make flat_timing`` were started as two makes side by
+  side and both wrote the views' stamp (``build/stamps/views.new``); it was
+  started again once the other make had written the stamp. The stamp recipe
+is not safe for two makes at once.
+- ``make targets``: all pass; channels widest 11.988 um, SLVT 0.9% at the
+  top (70 of 8,174 cells), summed IR drop 2.114% VDD and 2.250% VSS.
+- ``make scan_shift SCAN_LEVELS=ldpc_decoder``: see above.
+
+First part, run by hand with their make targets' recipes after the stop
+(the flat timing and targets figures below are of the first part's top):
 
 - ``make targets``: utilization and outline at the floorplan, SLVT share,
   top channels (widest 11.988 um) and summed IR drop (2.114% VDD, 2.250% VSS)

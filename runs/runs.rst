@@ -123,6 +123,16 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-24  0fbe386  all, flat (ECO)   sign-off    +7.3   0     +6.7                  PASSED: release run, frozen top's outputs
 12-24  0fbe386  ldpc_decoder      scan shift                                     8 chains pass, flat, final netlists
 12-24  0fbe386  check_partition   ECO stage                                      offset stage worst 70.4 ps, all met
+12-24  9c533cc  ldpc_decoder      gl. route   +0.5   0     +15.1  0              rebuilt (stamps): -23.7 ps before repair
+12-24  9c533cc  ldpc_decoder      eco                      +11.4             0    14 cells at SS (-47.8 before), 1 at FF
+12-24  9c533cc  ldpc_decoder      release                                        stopped: electrical, 326 ps slew at FF
+12-24  9c533cc  check_partition   release                                        ECO: SIGNOFF PASS with --release
+12-24  0e7088b  ldpc_decoder      eco                      +11.4             0    net810 split (26 loads); 1 hold cell
+12-24  0e7088b  ldpc_decoder      sign-off    +51.2  0     +11.1  0         0    SIGNOFF PASS; 8,174 cells; DRC 256 windows
+12-24  0e7088b  ldpc_decoder_eco  sign-off    +51.2  0     +11.1  0         0    SIGNOFF PASS; [frozen] 0 changes
+12-24  0e7088b  all, flat         sign-off    +19.6  0     +3.1                  PASSED: least budget +36.2 ps
+12-24  0e7088b  all, flat (ECO)   sign-off    +7.3   0     +6.7                  PASSED: the ECO top's own outputs
+12-24  0e7088b  ldpc_decoder      scan shift                                     8 chains pass, flat, 39,510 flops
 =====  =======  ================  ==========  =====  ====  =====  ========  ===  ==================================
 
 Records: ``synthesis.rst`` (cell counts and the list depth), ``placement.rst``
