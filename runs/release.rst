@@ -207,6 +207,11 @@ is not safe for two makes at once.
 - ``make targets``: all pass; channels widest 11.988 um, SLVT 0.9% at the
   top (70 of 8,174 cells), summed IR drop 2.114% VDD and 2.250% VSS.
 - ``make scan_shift SCAN_LEVELS=ldpc_decoder``: see above.
+- ``make handoff`` (22:44 to 22:55): ``build/handoff/frozen`` and
+  ``build/handoff/eco``, each 56 lines in its ``MANIFEST.txt`` (every level's
+  database, GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of both
+  modes, pin order, the partitions' port budgets), 1.3 GB each. The ECO
+  design's from the ECO partition's and the ECO top's sign-off runs.
 
 First part, run by hand with their make targets' recipes after the stop
 (the flat timing and targets figures below are of the first part's top):

@@ -88,7 +88,9 @@ these outputs in func and shift at SS and FF with no broken budget (frozen:
 +19.6 ps setup, +3.1 ps hold, least budget margin +40.9 ps at SS and +36.2 ps at
 FF; ECO: +7.3 and +6.7 ps, +44.5 and +36.2 ps), and so do `make targets`
 (channels 11.988 um, summed IR 2.114% and 2.250%), scan shift of the rebuilt
-top flat (39,510 flops) and of the ECO netlist (8,793).
+top flat (39,510 flops) and of the ECO netlist (8,793). `make handoff` built
+both designs' views on this build (`build/handoff/frozen` and
+`build/handoff/eco`, 56 files listed in each manifest).
 `signoff run --release` ended **SIGNOFF PASS** on both partitions and on the
 ECO partition (30 checks, lock and record among them); the tops' `--release`
 runs were started at 22:44 and had not ended when this
