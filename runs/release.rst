@@ -185,8 +185,12 @@ In the second part, ``signoff run signoff/check_partition_eco.toml
 --release -j 4`` (about 17:55 to 18:37): **SIGNOFF PASS**, 30 passed, the lock and
 the record among them. The tops' ``--release`` runs (``-j 6``, into
 ``build/signoff/ldpc_decoder.release`` and ``ldpc_decoder_eco.release``) were
-started at 22:44, after the ``--record`` runs, and had not ended when this
-record was written.
+started at 22:44, after the ``--record`` runs. At 23:25 each had done 25 of
+its 256 DRC windows, 26 other checks passed and none failed; at that pace
+neither would have ended within the session, so both were stopped, and the
+top's run was started again alone with ``-j 14`` (23:25) into the same
+folder. It had not ended when this record was written. The ECO top's
+``--release`` run was not made.
 
 Own checks on this build
 ------------------------

@@ -93,8 +93,10 @@ both designs' views on this build (`build/handoff/frozen` and
 `build/handoff/eco`, 56 files listed in each manifest).
 `signoff run --release` ended **SIGNOFF PASS** on both partitions and on the
 ECO partition (30 checks, lock and record among them); the tops' `--release`
-runs were started at 22:44 and had not ended when this
-was written (about two hours each on this machine). Release 1.0 is therefore
+runs, started at 22:44 with `-j 6` each, were stopped at 23:25 with 25 of
+their 256 DRC windows done, as they would not have ended within the session;
+the top's was started again alone with `-j 14` and had not ended when this was
+written. The ECO top's `--release` run was not made. Release 1.0 is therefore
 not stated yet: every level of both designs is signed off, but the release
 run was not one piece and the tops' `--release` verdicts are not in.
 
