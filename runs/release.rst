@@ -189,7 +189,13 @@ started at 22:44, after the ``--record`` runs. At 23:25 each had done 25 of
 its 256 DRC windows, 26 other checks passed and none failed; at that pace
 neither would have ended within the session, so both were stopped, and the
 top's run was started again alone with ``-j 14`` (23:25) into the same
-folder. It had not ended when this record was written. The ECO top's
+folder. It ended at 00:30 with **SIGNOFF FAIL**: 29 checks passed (the lock
+and the record among them, DRC clean on 256 windows in 3,877 s, LVS in 2,102
+s), and ``mutants`` failed because its bench never started: ``prlimit:
+failed to execute .../mutants/bench0/test=smoke.sh: Text file busy``, the
+script that the command had just written, with 14 workers. It is no finding
+on the design (the same database's ``--record`` run passed its mutants), but
+the top's ``--release`` verdict is not obtained. The ECO top's
 ``--release`` run was not made.
 
 Own checks on this build

@@ -95,8 +95,13 @@ both designs' views on this build (`build/handoff/frozen` and
 ECO partition (30 checks, lock and record among them); the tops' `--release`
 runs, started at 22:44 with `-j 6` each, were stopped at 23:25 with 25 of
 their 256 DRC windows done, as they would not have ended within the session;
-the top's was started again alone with `-j 14` and had not ended when this was
-written. The ECO top's `--release` run was not made. Release 1.0 is therefore
+the top's, started again alone with `-j 14` (23:25 to 00:30), ended
+**SIGNOFF FAIL** on one check: `mutants` did not run, since sign-off's start
+of its own bench script failed ("Text file busy" on the script that it had
+just written, with 14 workers). Its other 29 checks passed, the lock and the
+record among them (DRC clean on 256 windows, LVS). The mutants passed in the
+top's `--record` run on the same database. The top's release verdict is
+therefore not obtained, and the ECO top's `--release` run was not made. Release 1.0 is therefore
 not stated yet: every level of both designs is signed off, but the release
 run was not one piece and the tops' `--release` verdicts are not in.
 
