@@ -41,11 +41,12 @@ all: $(foreach level,$(LEVELS),$(level)-finish)
 # CONTENT STAMPS
 # A stage depends on a stamp that holds the hash of its inputs and settings.
 # The stamp is rewritten only when that hash changes, so a stage is redone
-# for new content and never for a new file date.
+# for new content and never for a new file date. Each make writes the hash to
+# a file of its own and renames it, so two makes may check one stamp at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@t=$@.new.$$$$; { echo '$(1)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $$t; \
+		if cmp -s $$t $@; then rm $$t; else mv $$t $@; fi
 endef
 
 FORCE:

@@ -125,9 +125,11 @@ The check partition's hold at FF, +3.1 ps, is the thinnest margin of the
 frozen design. The top's registers are clocked 25 to 44 ps after the
 partitions' at SS, which the top's ECO stage answers with delay on its side of
 the partitions' output budgets. The partitions' and the top's ECO stages
-still retry DRT-1231 in one session. The content stamps are not safe for two
-makes started side by side in one build (both write `build/stamps/views.new`;
-one failed at once in the release run's second part): run one make with `-j`.
+still retry DRT-1231 in one session. Two makes started side by side in one
+build once failed at once on `build/stamps/views.new`, which both wrote; each
+make now writes its stamp hash to a file of its own and renames it (six
+makes of one stamp at once left it unchanged), but two makes may still build
+one stage at the same time: run one make with `-j`.
 
 The RTL is frozen at commit e98877d. Later RTL changes need a reason from a
 report, a review or a failing test. The outlines that the utilization targets
