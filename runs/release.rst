@@ -1,5 +1,114 @@
-Release run: ``make signoff`` from a clean checkout
-===================================================
+Release runs: ``make signoff`` from a clean checkout
+====================================================
+
+Second release run: 73aa02d, 2026-12-25
+---------------------------------------
+
+Run: ``git clone`` of the project at 73aa02d into an empty folder, ``build/``
+empty, then ``make -k -j4 signoff NUM_THREADS=4 SIGNOFF_THREADS=7
+SIGNOFF_FLAGS=--record``, started 2026-12-25 01:19:39 UTC on the machine of
+the first run (15 cores, 47 GB, the same boot). Nothing was cached: every
+level ran from synthesis. The checkout was not changed during the run.
+
+Stages
+~~~~~~
+
+Finish times of each stage's database (UTC):
+
+==================  =====  =====  ======  ==========  =====  =====  ======
+Level               synth  place  clock   gl. route   route  ECO    finish
+==================  =====  =====  ======  ==========  =====  =====  ======
+check_partition     01:21  01:32  01:38   01:42       02:32  03:08  03:10
+symbol_partition    01:21  01:22  01:23   01:25       02:27  02:52  02:53
+ldpc_decoder        01:19  03:19  03:21   03:24       03:57  04:18  04:18
+==================  =====  =====  ======  ==========  =====  =====  ======
+
+**The flow repeated the first run.** Every database that both runs kept
+(``sha256sum``) is the same byte for byte: both partitions' synthesis,
+placement, clock, global route, route, ECO and finish databases (the check
+partition's ``place.odb`` excepted, which a later step of the first run's
+build wrote again; its clock and later databases are the same), their
+Liberty views, abstracts and latency tables, the top's synthesis and
+floorplan, and the late ECO's placed, routed and port databases. GDS files
+differ only in their time stamps. The top's ECO stage read -52.4 ps at SS
+before its budget repair (14 cells) and -5.6 ps at FF (1 cell), with no slew
+or capacitance miss at FF, the figures of the first run's first part and of
+the fifth build.
+
+**Why the top differed in the first run's second part.** That part's
+rebuilt top (-23.7 ps at global route, -47.8/-2.7 ps at its ECO stage) is the
+odd one. Its placement log is the same as this run's line for line up to the
+mirroring pass at the end of the placement stage, which mirrored 2,913
+instances there and 2,912 here (HPWL after it 117,873.9 um there, 117,873.6
+um here). The two databases differ in one flop's orientation,
+``u_llr_staging.bank_write_data[154]`` (R180 there, MX here), and every later
+stage follows from that. Two more runs of the placement stage on this
+run's floorplan, side by side in scratch folders, gave this run's database
+byte for byte. The same inputs and tool thus made one different choice in
+that pass once in four runs. The tool's source was not read, so why is not
+known. The stage keeps the pass: it shortened the top's placed wire length (half
+perimeter) by 0.8%.
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+===================  ============  =======  ======  =======  =======  ======
+Level                Verdict       Setup    Hold    IR drop  Cells    Ended
+===================  ============  =======  ======  =======  =======  ======
+symbol_partition     SIGNOFF PASS  +19.6    +10.2   0.636%   30,549   03:06
+check_partition      SIGNOFF PASS  +40.1    +3.1    0.697%   75,381   03:44
+ldpc_decoder         SIGNOFF PASS  +42.2    +12.6   1.558%   8,174    06:12
+===================  ============  =======  ======  =======  =======  ======
+
+Setup in ps at SS, hold in ps at FF, IR drop the worse rail. Each figure
+equals the first run's first part and the fifth build. ``--record`` left the
+partitions' rows of ``runs/signoff.csv`` as they were and wrote the top's
+(setup +42.2 ps, hold +12.6 ps, 128,402 um of wire), which the first run's
+second part had set to its rebuilt top's figures. The top's DRC: 256
+windows in 6,829 s of its run, clean; LVS in 2,453 s. Mutants 29 of 30 and
+18 of 20 (check), 27 of 30 and 18 of 20 (symbol), 28 of 30 and 18 of 20
+(top); coverage 100% of lines and branches at every level.
+
+The frozen design's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Started by the make once the top was signed off (``make -k targets
+flat_timing scan_shift pair_stage_slack``, 06:12):
+
+- ``make targets``: all pass; widest top channel 11.988 um, SLVT 0.5%
+  (check), 0.5% (symbol), 0.9% (top), summed IR drop 2.114% VDD and 2.250%
+  VSS.
+- ``make pair_stage_slack``: 393.3, 435.7, 409.6 and 472.9 ps against the 350
+  ps reserve, all met.
+- ``make flat_timing``: **PASSED** in func and shift at SS and FF, no broken
+  budget, no unannotated net: setup +19.6 ps (SS), hold +3.1 ps (FF), least
+  budget margin +41.6 ps (SS) and +32.5 ps (FF), shift setup +923.7 ps, 8.8 to
+  9.6 minutes a session.
+- ``make scan_shift``: every chain of every level's final netlist passes:
+  8,778 and 2,995 flops in the partitions, and the top flat through the
+  partitions' netlists, 39,510 flops on 8 chains (4,937 to 4,943 a chain),
+  9,950 shift cycles, 1,218 s of simulation; ended at 06:36.
+
+The late ECO
+~~~~~~~~~~~~
+
+By the Makefile's chain from the check partition's finished database, with
+no hand step: patched and placed at 03:19 (6,083 cells added with 15
+registers, 3,467 removed); every net routed with the frozen cells locked by
+05:00 (0 router markers, 101 minutes); 3 port registers moved into the pin
+fence and 11 nets routed again (05:42); extracted, -45.3 ps setup at SS and
+-41.1 ps hold at FF with 3 slew or capacitance pins; one repair round (84
+cells added, 3 resized, 39 of the patch's cells moved, 233 nets routed
+again, 0 markers, 06:25); extracted again, +7.3 ps setup at SS, +6.7 ps hold
+at FF, no slew or capacitance pin; finished at 06:27 with 78,081 cells. Its
+ECO and finish databases are the same byte for byte as the first run's.
+
+The ECO partition's sign-off (``--record``, 7 workers) started at 06:28, and
+the ECO design's top and its checks follow it.
+
+
+First release run: c73dbb2 and 0fbe386, then 0e7088b, 2026-12-24
+-----------------------------------------------------------------
 
 Run: ``git clone`` of the project into an empty folder, ``build/`` empty, then
 ``make -j4 signoff NUM_THREADS=4 SIGNOFF_FLAGS=--record``, started
@@ -23,7 +132,7 @@ check_partition_eco-synth``; the netlist came out byte for byte the same.
 Every ``signoff run`` below read the checkout at 0fbe386.
 
 Stages
-------
+~~~~~~
 
 Times are the finish times of each stage's database (UTC). This machine was
 about half as fast as the one of the fourth build: the check partition's
@@ -59,7 +168,7 @@ second repair round by hand (+17.2/+10.5 ps); the chain's one round now sees
 the right names and meets timing with less margin.
 
 Sign-off verdicts
------------------
+~~~~~~~~~~~~~~~~~
 
 ===================  ============  =======  ======  =======  =======  ======
 Level                Verdict       Setup    Hold    IR drop  Cells    Ended
@@ -82,7 +191,7 @@ on the fourth build's machine). The ECO partition's run passed ``[frozen]``
 and its ``--record`` wrote its new figures to ``runs/signoff.csv``.
 
 The run stopped, and what was run by hand
------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After the ECO partition's sign-off the Makefile's ``signoff`` recipe starts a
 second make for the ECO design's top. That make began to build the top again
@@ -101,7 +210,7 @@ instead (below). The release run has therefore not reached
 its end, and release 1.0 is not stated.
 
 Second part: the top rebuilt, its slew fixed, both tops signed off
--------------------------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The build above was kept, and the checkout moved to 9c533cc (the Makefile's
 named partition views and ``SIGNOFF_THREADS``, documents; no stage script or
@@ -169,7 +278,7 @@ length of both top configurations).
 flat through the partitions' netlists: 8 chains, 39,510 flops, PASS.
 
 ``--release``
--------------
+~~~~~~~~~~~~~
 
 With ``signoff/pending`` empty, ``signoff run signoff/NAME.toml --release -j
 3`` on this build, beside the runs above:
@@ -199,7 +308,7 @@ the top's ``--release`` verdict is not obtained. The ECO top's
 ``--release`` run was not made.
 
 Own checks on this build
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Second part, on the rebuilt top's sign-off outputs (22:34 to 22:46), each with
 its make target:
@@ -250,7 +359,7 @@ First part, run by hand with their make targets' recipes after the stop
   met.
 
 Own checks
-----------
+~~~~~~~~~~
 
 ``make reset_depth`` on 0fbe386 in the same checkout: the core_reset run with
 a clean codeword decoded after every one of the 192 unpaired resets passes

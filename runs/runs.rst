@@ -133,6 +133,14 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-24  0e7088b  all, flat         sign-off    +19.6  0     +3.1                  PASSED: least budget +36.2 ps
 12-24  0e7088b  all, flat (ECO)   sign-off    +7.3   0     +6.7                  PASSED: the ECO top's own outputs
 12-24  0e7088b  ldpc_decoder      scan shift                                     8 chains pass, flat, 39,510 flops
+12-25  73aa02d  symbol_partition  sign-off    +19.6  0     +10.2  0         0    2nd release run: SIGNOFF PASS
+12-25  73aa02d  check_partition   sign-off    +40.1  0     +3.1   0         0    2nd release run: SIGNOFF PASS
+12-25  73aa02d  ldpc_decoder      place                                          repeats the first part (2,912 mirrored)
+12-25  73aa02d  ldpc_decoder      eco                      +12.6             0    14 cells at SS (-52.4 before), 1 at FF
+12-25  73aa02d  ldpc_decoder      sign-off    +42.2  0     +12.6  0         0    2nd release run: SIGNOFF PASS
+12-25  73aa02d  all, flat         sign-off    +19.6  0     +3.1                  PASSED: least budget +32.5 ps
+12-25  73aa02d  ldpc_decoder      scan shift                                     8 chains pass, flat, 39,510 flops
+12-25  73aa02d  check_partition   ECO stage   +7.3   0     +6.7   0         0    2nd release run; same bytes as the first
 =====  =======  ================  ==========  =====  ====  =====  ========  ===  ==================================
 
 Records: ``synthesis.rst`` (cell counts and the list depth), ``placement.rst``

@@ -26,19 +26,19 @@ check_partition_eco,synth_cells,69151
 check_partition_eco,timed_endpoints,36724
 check_partition_eco,wire_length_um,451786
 ldpc_decoder,bench_throughput_mbps,3846
-ldpc_decoder,cell_area_um2,1149.65
+ldpc_decoder,cell_area_um2,1150.16
 ldpc_decoder,core_area_um2,124055
 ldpc_decoder,die_area_um2,124140
 ldpc_decoder,excepted_endpoints,24
 ldpc_decoder,exceptions,6
-ldpc_decoder,hold_slack_ns,0.011071
+ldpc_decoder,hold_slack_ns,0.012556
 ldpc_decoder,max_delays_ns,1
 ldpc_decoder,period_ns,1
-ldpc_decoder,power_mw,196.99
-ldpc_decoder,setup_slack_ns,0.051211
+ldpc_decoder,power_mw,196.993
+ldpc_decoder,setup_slack_ns,0.042186
 ldpc_decoder,synth_cells,5633
 ldpc_decoder,timed_endpoints,10758
-ldpc_decoder,wire_length_um,128463
+ldpc_decoder,wire_length_um,128402
 ldpc_decoder_eco,bench_throughput_mbps,3846
 ldpc_decoder_eco,cell_area_um2,1149.65
 ldpc_decoder_eco,core_area_um2,124055

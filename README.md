@@ -64,57 +64,37 @@ levels on the ECO partition's own run). Its first whole run had failed only
 now names the ECO partition's run. Both designs are signed off at every level
 and flat.
 
-**Release run (`runs/release.rst`).** `make -j4 signoff` from a clean
-checkout with an empty `build/` started at 10:03 UTC on 2026-12-24 (c73dbb2;
-the checkout moved to 0fbe386 before the first sign-off run, no stage input
-changed). Every level was rebuilt from synthesis, the late ECO by the
-Makefile's chain with no hand step. **SIGNOFF PASS** at the check partition
-(+40.1/+3.1 ps), the symbol partition (+19.6/+10.2 ps), the first top
-(+42.2/+12.6 ps), each figure equal to the fifth build's, and the rebuilt ECO
-partition (+7.3/+6.7 ps, one repair round; `[frozen]` passed). The run was
-stopped at 16:28 when its second make began to build the top again (its
-stages hashed the partitions' views by a wildcard, fixed in 280aeea). In a
-second part on the same build (from 17:24) make built the top again, as its
-stamps now hash those views, and the partitions and the ECO stayed as they
-were. The rebuilt top came out different from the first part's (global route
--23.7 ps before repair where the first read -24.6; the cause was not found),
-and its sign-off failed one slew limit at FF (one net of 51 loads, 326 ps
-against 320). The top's ECO stage now repairs slew and capacitance at FF on
-the extracted wires (0e7088b); with it the top ends **SIGNOFF PASS**
-(+51.2 ps setup, +11.1 ps hold, DRC clean on 256 windows, LVS, IR 1.558%,
-8,174 cells) and so does the top with the ECO partition in all four places
-(`[frozen]` on the rebuilt top, 0 changes). Flat timing passes for both designs on
-these outputs in func and shift at SS and FF with no broken budget (frozen:
-+19.6 ps setup, +3.1 ps hold, least budget margin +40.9 ps at SS and +36.2 ps at
-FF; ECO: +7.3 and +6.7 ps, +44.5 and +36.2 ps), and so do `make targets`
-(channels 11.988 um, summed IR 2.114% and 2.250%), scan shift of the rebuilt
-top flat (39,510 flops) and of the ECO netlist (8,793). `make handoff` built
-both designs' views on this build (`build/handoff/frozen` and
-`build/handoff/eco`, 56 files listed in each manifest).
-`signoff run --release` ended **SIGNOFF PASS** on both partitions and on the
-ECO partition (30 checks, lock and record among them); the tops' `--release`
-runs, started at 22:44 with `-j 6` each, were stopped at 23:25 with 25 of
-their 256 DRC windows done, as they would not have ended within the session;
-the top's, started again alone with `-j 14` (23:25 to 00:30), ended
-**SIGNOFF FAIL** on one check: `mutants` did not run, since sign-off's start
-of its own bench script failed ("Text file busy" on the script that it had
-just written, with 14 workers). Its other 29 checks passed, the lock and the
-record among them (DRC clean on 256 windows, LVS). The mutants passed in the
-top's `--record` run on the same database. The top's release verdict is
-therefore not obtained, and the ECO top's `--release` run was not made. Release 1.0 is therefore
-not stated yet: every level of both designs is signed off, but the release
-run was not one piece and the tops' `--release` verdicts are not in.
+**Second release run (`runs/release.rst`).** `make -k -j4 signoff
+SIGNOFF_THREADS=7 SIGNOFF_FLAGS=--record` from a clean checkout of 73aa02d
+with an empty `build/`, started 2026-12-25 01:19 UTC; the checkout was not
+changed during the run. Every level was rebuilt from synthesis, the late ECO
+by the Makefile's chain with no hand step. **SIGNOFF PASS** at the symbol
+partition (+19.6/+10.2 ps, 03:06), the check partition (+40.1/+3.1 ps, 03:44)
+and the top (+42.2/+12.6 ps, DRC clean on 256 windows, LVS, IR 1.558%,
+06:12). Flat timing of the frozen design **PASSED** in func and shift at SS
+and FF with no broken budget (+19.6/+3.1 ps, least budget margin +41.6 ps at
+SS and +32.5 ps at FF), and so did `make targets` and the pair-minimum
+stage slack. The ECO partition finished at 06:27 at +7.3/+6.7 ps. Every
+database that this run and the first release run both kept is the same byte
+for byte, the ECO's among them, except the top's from placement on: the
+first run's second part had placed the top with one flop mirrored the other
+way (the placement stage's mirroring pass chose differently once in four
+runs of the same inputs), which explains why that rebuilt top differed; this
+run's top repeats the first part's and the fifth build's figures.
+At this commit the ECO partition's sign-off and then the ECO top's are still
+running, so release 1.0 is not stated yet. The first release run (2026-12-24)
+was stopped by a Makefile fault and ended in two parts on a rebuilt top
+(0e7088b); there `--release` passed at both partitions and the ECO
+partition, and the top's failed only on its mutants bench, which sign-off
+could not start ("Text file busy" with 14 workers).
 
-**Open.** `signoff/pending` holds no row. The release run did not run in one
-piece: its first part was stopped by a Makefile fault, and the second part
-built the top again and changed its ECO stage, so the frozen and the ECO
-design's top are signed off on 0e7088b and their partitions on 0fbe386 (their
-stage scripts are the same at 0e7088b). A clean run of everything takes
-longer than a session on this machine (the ECO's chain alone about three and
-a half hours after the check partition, the top's sign-off about two). The
-top rebuilt from the same inputs on the same machine gave a different global
-route from the first part's, and the cause was not found; the flow's
-figures repeat within a session, not between them here. The core-reset bench
+**Open.** `signoff/pending` holds no row. The release run takes about seven
+hours on this machine, close to a session's length: the check partition,
+the ECO's chain after it and the ECO top's sign-off run one after another. The top's
+placement stage made one different choice in its mirroring pass once in four
+runs of the same inputs (one flop's orientation); from there on its figures
+differ (setup +51.2 against +42.2 ps at sign-off), and the cause inside the
+tool is not known. The core-reset bench
 run decodes a full codeword after every 32nd of its first 192 resets (the
 bench's 40 s budget, which gate simulation and mutants repeat); `make
 reset_depth` runs it outside sign-off's bench with a full codeword after
@@ -154,46 +134,45 @@ edge, is at most 11.988 um.
 
 Each figure names the commit of the scripts and the run that made it. The runs
 are recorded in `runs/`, and the sign-off figures are in `runs/signoff.csv`.
-The release run (`runs/release.rst`) rebuilt every level from a clean
-checkout: the partitions at 0fbe386, whose figures equal the fifth build's,
-and, in its second part, the top at 0e7088b, whose figures are new; the ECO
-rows name the build that each comes from.
+The second release run (`runs/release.rst`) rebuilt every level from a
+clean checkout of 73aa02d; its frozen-design figures equal the fifth
+build's. The ECO rows name the build that each comes from.
 SRAM timing and power rest on typical-only views and are estimates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Sign-off setup slack at SS, func, extracted | not negative | +40.1 ps (check), +19.6 ps (symbol), +51.2 ps (top, timed with the partitions' views) | 0fbe386 (partitions) and 0e7088b (top), `signoff run` of each level in the release run, `runs/release.rst` |
-| Sign-off hold slack, worst corner | not negative | +3.1 ps (check, FF; the thinnest margin), +10.2 ps (symbol, FF), +11.1 ps (top, FF, func and shift) | 0fbe386 and 0e7088b, `signoff run` |
-| Shift mode setup at SS (100 MHz) | not negative | +3.64 ns (check), +3.63 ns (symbol), +6.37 ns (top's own run); +933.8 ps flat | 0fbe386 and 0e7088b, `signoff run`; `make flat_timing` |
-| Slew and capacitance limits | none over | none over at any level (top: worst slew 266.6 ps at SS, 253.3 ps at FF, after the ECO stage's slew repair) | 0fbe386 and 0e7088b, `signoff run` |
-| Partition port budgets, flat with extracted parasitics | held at every partition pin | held at every pin in func and shift at SS and FF (least margin +40.9 ps at SS, +36.2 ps at FF); flat setup +19.6 ps at SS, hold +3.1 ps at FF | 0fbe386 (partitions) and 0e7088b (top), `make flat_timing` on the release run's sign-off outputs, `runs/release.rst` |
-| Skew at port registers | within 5% of the period or 30 ps of the mean | 8.6 ps (check), 18.3 ps (symbol), 22.3 ps (top) | 6c36ab9 (partitions), 0e7088b (top), `signoff run` |
+| Sign-off setup slack at SS, func, extracted | not negative | +40.1 ps (check), +19.6 ps (symbol), +42.2 ps (top, timed with the partitions' views) | 73aa02d, `signoff run` of each level in the second release run, `runs/release.rst` |
+| Sign-off hold slack, worst corner | not negative | +3.1 ps (check, FF; the thinnest margin), +10.2 ps (symbol, FF), +12.6 ps (top, FF, func and shift) | 73aa02d, `signoff run` in the second release run |
+| Shift mode setup at SS (100 MHz) | not negative | +3.64 ns (check), +3.63 ns (symbol), +923.7 ps (top's own run); +923.7 ps flat | 73aa02d, `signoff run`; `make flat_timing`, second release run |
+| Slew and capacitance limits | none over | none over at any level (top: worst slew 266.6 ps at SS, 269.2 ps at FF; its ECO stage found no slew or capacitance miss at FF to repair) | 73aa02d, `signoff run` in the second release run |
+| Partition port budgets, flat with extracted parasitics | held at every partition pin | held at every pin in func and shift at SS and FF (least margin +41.6 ps at SS, +32.5 ps at FF); flat setup +19.6 ps at SS, hold +3.1 ps at FF | 73aa02d, `make flat_timing` on the second release run's sign-off outputs, `runs/release.rst` |
+| Skew at port registers | within 5% of the period or 30 ps of the mean | 8.6 ps (check), 18.3 ps (symbol), 22.3 ps (top) | 73aa02d, `signoff run` in the second release run |
 | Throughput, three-iteration codewords | at least 3,500 Mb/s | 3,846 Mb/s (1,065 cycles a codeword) | e98877d, bench run `workload` |
 | Cycles per iteration | at most 300 | held by an RTL assertion in every bench run | e98877d, `make bench` |
 | Check-node utilization and outline | 54%, 2:1, pin edge long | 54.6% at the floorplan (58.3% finished), 2.001:1, pins east | 6c36ab9, `make targets` |
 | Symbol utilization and outline | 48%, 1:2 | 48.9% at the floorplan (53.7% finished), 1:1.998 | 6c36ab9, `make targets` |
-| Top channels | at most 12 um | widest 11.988 um (beside the symbol partition); the centre column above it is an open area, not a channel (113.2 x 110.0 um, no cell or row) | 0e7088b, `make targets` on the release run; `make channels_test` fails a 14.004 um channel |
-| SLVT share of cells | at most 25% per level | 0.5% (check), 0.5% (symbol), 0.9% (top) | 0fbe386 and 0e7088b, `make targets` on the release run |
-| Static IR drop per rail | 3% (0.75% per partition, 2.25% top) | 0.697% (check), 0.636% (symbol), 1.416% (VDD) and 1.558% (VSS) at the top; summed 2.114% (VDD) and 2.250% (VSS) | 0fbe386 and 0e7088b, `signoff run` of each level and `make targets` |
+| Top channels | at most 12 um | widest 11.988 um (beside the symbol partition); the centre column above it is an open area, not a channel (113.2 x 110.0 um, no cell or row) | 73aa02d, `make targets` in the second release run; `make channels_test` fails a 14.004 um channel |
+| SLVT share of cells | at most 25% per level | 0.5% (check), 0.5% (symbol), 0.9% (top) | 73aa02d, `make targets` in the second release run |
+| Static IR drop per rail | 3% (0.75% per partition, 2.25% top) | 0.697% (check), 0.636% (symbol), 1.416% (VDD) and 1.558% (VSS) at the top; summed 2.114% (VDD) and 2.250% (VSS) | 73aa02d, `signoff run` of each level and `make targets` in the second release run |
 | SRAM power against the stated figures | 5.1 mW per check partition, 19.2 mW symbol | 6.35 mW (check), 21.52 mW (symbol): the stated figures plus the macros' Liberty leakage (128.9 uW each) and output switching; the IR-drop analysis places the same powers (`doc/integration.rst`) | 6c36ab9, `signoff run` |
 | Cells per level | planned 67,000, 20,000 and 6,000 (the specification's limits, corrected at the first synthesis from 24,000, 18,000 and 12,000) | synthesized 67,354, 19,407, 5,633; finished 75,381, 30,549 and 8,174 | 6c36ab9 and 545e3cf, `signoff run`; 1d0bd25, `runs/synthesis.rst` |
-| Pair-minimum stage slack at SS | at least 350 ps | 393.3 ps (worst of the four merge trees: unit 0 input tree; 409.6, 435.7 and 472.9 ps for the others) on the finished frozen partition's extracted wires | 6c36ab9 database, `make pair_stage_slack`; the same on the release run (0fbe386) |
+| Pair-minimum stage slack at SS | at least 350 ps | 393.3 ps (worst of the four merge trees: unit 0 input tree; 409.6, 435.7 and 472.9 ps for the others) on the finished frozen partition's extracted wires | 6c36ab9 database, `make pair_stage_slack`; the same in the second release run (73aa02d) |
 | Coverage | 90% of lines and branches | 100% and 100% | e98877d RTL, `signoff run` of each partition |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 (check's run), 27 of 30 and 18 of 20 (symbol's run) | e98877d RTL, `signoff run` of each partition, `runs/mutants.rst` |
 | Core reset at every LLR beat, then a full decode | a clean codeword after each reset (design review R6) | passes: 192 unpaired resets each followed by a decoded codeword, 64 paired with the decision port | this commit's bench, `make reset_depth` (15 s); `make reset_depth_test` fails the changed RTL |
 | Four-state reset simulation | no unknown control output after reset | 5 scenarios pass | e98877d, `make four_state` |
-| Scan | full scan, chains at every level | 8 chains a level; shift passes through every chain of every level's final netlist, the top flat through the partitions (1,097 to 1,098, 374 to 375 and 4,937 to 4,943 flops a chain, 39,510 in all) | 0fbe386, `make scan_shift` on the release run's final netlists (the top with its ECO-stage cells) |
-| Clock-pin slew at TT | at most 60 ps | 21.2 ps (check), 19.8 ps (symbol), 23.7 ps (top) | 6c36ab9 (partitions), 0e7088b (top), `signoff run` |
-| Routing | no router marker | 0 at every level | 0fbe386 and 0e7088b, `signoff run` |
-| DRC, LVS, antenna | clean | clean at every level, the top on 256 of its 1,280 windows; LVS passes at every level (DRC on the deck's sampled windows, no class beyond a stock block's; LVS by connectivity, as ASAP7 has no deck; no antenna rules) | 0fbe386 and 0e7088b, `signoff run` |
+| Scan | full scan, chains at every level | 8 chains a level; shift passes through every chain of every level's final netlist, the top flat through the partitions (1,097 to 1,098, 374 to 375 and 4,937 to 4,943 flops a chain, 39,510 in all) | 73aa02d, `make scan_shift` on the second release run's final netlists (the top with its ECO-stage cells) |
+| Clock-pin slew at TT | at most 60 ps | 21.2 ps (check), 19.8 ps (symbol), 23.9 ps (top) | 73aa02d, `signoff run` in the second release run |
+| Routing | no router marker | 0 at every level | 73aa02d, `signoff run` in the second release run |
+| DRC, LVS, antenna | clean | clean at every level, the top on 256 of its 1,280 windows; LVS passes at every level (DRC on the deck's sampled windows, no class beyond a stock block's; LVS by connectivity, as ASAP7 has no deck; no antenna rules) | 73aa02d, `signoff run` in the second release run |
 | Late ECO: check-node partition sign-off | SIGNOFF PASS, frozen pins, outline and placement | SIGNOFF PASS: setup +17.2 ps (SS), hold +10.5 ps (FF), IR 0.695%, 6,182 cells added and 3,467 removed, 0 frozen cells moved, 29 of 30 and 18 of 20 mutants | 435c6cd, `signoff run signoff/check_partition_eco.toml`, `runs/late_eco.rst` |
-| Late ECO, release run: check-node partition sign-off | SIGNOFF PASS, frozen pins, outline and placement | SIGNOFF PASS: setup +7.3 ps (SS), hold +6.7 ps (FF), IR 0.695%, 78,081 cells, `[frozen]` passed; built by the Makefile's chain with one repair round | 0fbe386, `signoff run signoff/check_partition_eco.toml` in the release run, `runs/release.rst` |
-| Late ECO, release run: flat timing, ECO partition in all four places | held at every partition pin | passed in func and shift at SS and FF, no broken budget; setup +7.3 ps, hold +6.7 ps, least budget +44.5 ps (SS) and +36.2 ps (FF) | 0fbe386 (ECO partition) and 0e7088b (top), `make flat_timing_eco` on the release run's sign-off outputs, `runs/release.rst` |
+| Late ECO, first release run: check-node partition sign-off | SIGNOFF PASS, frozen pins, outline and placement | SIGNOFF PASS: setup +7.3 ps (SS), hold +6.7 ps (FF), IR 0.695%, 78,081 cells, `[frozen]` passed; built by the Makefile's chain with one repair round | 0fbe386, `signoff run signoff/check_partition_eco.toml` in the first release run, `runs/release.rst` |
+| Late ECO, first release run: flat timing, ECO partition in all four places | held at every partition pin | passed in func and shift at SS and FF, no broken budget; setup +7.3 ps, hold +6.7 ps, least budget +44.5 ps (SS) and +36.2 ps (FF) | 0fbe386 (ECO partition) and 0e7088b (top), `make flat_timing_eco` on the first release run's sign-off outputs, `runs/release.rst` |
 | Late ECO: flat timing, ECO partition in all four places | held at every partition pin | passed in func and shift at SS and FF, no broken budget; setup +17.1 ps, hold +10.2 ps | 435c6cd (ECO) and 545e3cf (top), `flow/flat_timing.py --reports build/flat_timing_eco` |
 | Late ECO: offset stage slack at SS | positive (the frozen stage kept at least 350 ps for it) | 72.2 ps worst (unit 1 output tree, 472.9 ps frozen); 152.5 to 224.5 ps in the others | 435c6cd, `make pair_stage_slack_eco` |
 | Late ECO: scan | the 15 new registers on the chains | 8 chains pass shift through the ECO netlist, 8,793 flops | 435c6cd, `make check_partition_eco-scan_shift` |
 | Late ECO: the top with the ECO partition | SIGNOFF PASS, the frozen top unchanged | SIGNOFF PASS: setup +42.2 ps, hold +12.6 ps, DRC clean on 256 windows, LVS, [frozen] netlist and placement kept | 21134b7, `signoff run signoff/ldpc_decoder_eco.toml` (`make ldpc_decoder_eco-signoff`) |
-| Late ECO, release run: the top with the ECO partition | SIGNOFF PASS, the frozen top unchanged | SIGNOFF PASS: setup +51.2 ps, hold +11.1 ps, DRC clean on 256 windows, LVS, IR 1.558%, `[frozen]` netlist, placement, pins, pin order and outline of the rebuilt top with 0 changes | 0e7088b, `make ldpc_decoder_eco-signoff` with `--record`, `runs/release.rst` |
+| Late ECO, first release run: the top with the ECO partition | SIGNOFF PASS, the frozen top unchanged | SIGNOFF PASS: setup +51.2 ps, hold +11.1 ps, DRC clean on 256 windows, LVS, IR 1.558%, `[frozen]` netlist, placement, pins, pin order and outline of the rebuilt top with 0 changes | 0e7088b, `make ldpc_decoder_eco-signoff` with `--record`, `runs/release.rst` |
 
 ## Documents
 
