@@ -12,7 +12,7 @@ macros in all.
 <img src="runs/check_partition_route.png" width="130" alt="Routed check-node partition">
 <img src="runs/symbol_partition_route.png" width="118" alt="Routed symbol partition">
 
-The first picture is the finished top (`make ldpc_decoder-picture`, release run at 0e7088b): the five
+The first picture is the finished top (`make ldpc_decoder-picture`, second release run at 73aa02d): the five
 partitions (blue), the staging RAMs (orange), the top's cells and its own
 signal wires by layer, without the M5 to M9 supply mesh that covers the GDS.
 The other two are the partitions' routing layers from their GDS.
