@@ -103,8 +103,30 @@ again, 0 markers, 06:25); extracted again, +7.3 ps setup at SS, +6.7 ps hold
 at FF, no slew or capacitance pin; finished at 06:27 with 78,081 cells. Its
 ECO and finish databases are the same byte for byte as the first run's.
 
-The ECO partition's sign-off (``--record``, 7 workers) started at 06:28, and
-the ECO design's top and its checks follow it.
+``signoff run signoff/check_partition_eco.toml`` (``--record``, 7 workers,
+06:28 to 06:53): **SIGNOFF PASS**, 29 checks, setup +7.3 ps at SS, hold +6.7
+ps at FF, IR drop 0.695%, 78,081 cells, mutants 29 of 30 and 18 of 20,
+coverage 100% of lines and branches; ``[frozen]`` found 0 changes of pins,
+pin order, outline and placement (6,167 cells added and the 3,467 removed
+ones excepted, 0 frozen cells moved). ``--record`` left its rows of
+``runs/signoff.csv`` as they were.
+
+The ECO design's top
+~~~~~~~~~~~~~~~~~~~~
+
+The make then built the ECO design's top (``flow/ldpc_decoder/eco_top.tcl``,
+06:54, one minute) and started its sign-off with the run's 7 workers. At
+that pace (the top's own run had taken 113 minutes with 7) it would not
+have ended within the session, so that run was stopped at once (06:54:36),
+which ended the make (exit 2 after 20,096 s, the frozen design's checks all
+done). The same target was started again with 12 workers, on the same
+checkout and build: ``make ldpc_decoder_eco-signoff SIGNOFF_THREADS=12
+SIGNOFF_FLAGS=--record``, to be followed by the ``eco_checks`` recipe
+(``make -k flat_timing_eco check_partition_eco-scan_shift
+pair_stage_slack_eco``). The number of workers changes how long a run takes,
+not its checks.
+
+ECO_TOP_RESULT
 
 
 First release run: c73dbb2 and 0fbe386, then 0e7088b, 2026-12-24

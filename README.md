@@ -74,15 +74,16 @@ and the top (+42.2/+12.6 ps, DRC clean on 256 windows, LVS, IR 1.558%,
 06:12). Flat timing of the frozen design **PASSED** in func and shift at SS
 and FF with no broken budget (+19.6/+3.1 ps, least budget margin +41.6 ps at
 SS and +32.5 ps at FF), and so did `make targets` and the pair-minimum
-stage slack. The ECO partition finished at 06:27 at +7.3/+6.7 ps. Every
+stage slack. The ECO partition, built by the Makefile's chain, ends **SIGNOFF PASS**
+(+7.3/+6.7 ps, `[frozen]` 0 changes, 06:53). Every
 database that this run and the first release run both kept is the same byte
 for byte, the ECO's among them, except the top's from placement on: the
 first run's second part had placed the top with one flop mirrored the other
 way (the placement stage's mirroring pass chose differently once in four
 runs of the same inputs), which explains why that rebuilt top differed; this
 run's top repeats the first part's and the fifth build's figures.
-At this commit the ECO partition's sign-off and then the ECO top's are still
-running, so release 1.0 is not stated yet. The first release run (2026-12-24)
+At this commit the ECO top's sign-off is still running, so release 1.0 is
+not stated yet. The first release run (2026-12-24)
 was stopped by a Makefile fault and ended in two parts on a rebuilt top
 (0e7088b); there `--release` passed at both partitions and the ECO
 partition, and the top's failed only on its mutants bench, which sign-off
@@ -166,6 +167,7 @@ SRAM timing and power rest on typical-only views and are estimates.
 | Routing | no router marker | 0 at every level | 73aa02d, `signoff run` in the second release run |
 | DRC, LVS, antenna | clean | clean at every level, the top on 256 of its 1,280 windows; LVS passes at every level (DRC on the deck's sampled windows, no class beyond a stock block's; LVS by connectivity, as ASAP7 has no deck; no antenna rules) | 73aa02d, `signoff run` in the second release run |
 | Late ECO: check-node partition sign-off | SIGNOFF PASS, frozen pins, outline and placement | SIGNOFF PASS: setup +17.2 ps (SS), hold +10.5 ps (FF), IR 0.695%, 6,182 cells added and 3,467 removed, 0 frozen cells moved, 29 of 30 and 18 of 20 mutants | 435c6cd, `signoff run signoff/check_partition_eco.toml`, `runs/late_eco.rst` |
+| Late ECO, second release run: check-node partition sign-off | SIGNOFF PASS, frozen pins, outline and placement | SIGNOFF PASS: setup +7.3 ps (SS), hold +6.7 ps (FF), IR 0.695%, 78,081 cells, `[frozen]` 0 changes (3,467 removed cells excepted); built by the Makefile's chain, the same databases byte for byte as the first release run's | 73aa02d, `signoff run signoff/check_partition_eco.toml` in the second release run, `runs/release.rst` |
 | Late ECO, first release run: check-node partition sign-off | SIGNOFF PASS, frozen pins, outline and placement | SIGNOFF PASS: setup +7.3 ps (SS), hold +6.7 ps (FF), IR 0.695%, 78,081 cells, `[frozen]` passed; built by the Makefile's chain with one repair round | 0fbe386, `signoff run signoff/check_partition_eco.toml` in the first release run, `runs/release.rst` |
 | Late ECO, first release run: flat timing, ECO partition in all four places | held at every partition pin | passed in func and shift at SS and FF, no broken budget; setup +7.3 ps, hold +6.7 ps, least budget +44.5 ps (SS) and +36.2 ps (FF) | 0fbe386 (ECO partition) and 0e7088b (top), `make flat_timing_eco` on the first release run's sign-off outputs, `runs/release.rst` |
 | Late ECO: flat timing, ECO partition in all four places | held at every partition pin | passed in func and shift at SS and FF, no broken budget; setup +17.1 ps, hold +10.2 ps | 435c6cd (ECO) and 545e3cf (top), `flow/flat_timing.py --reports build/flat_timing_eco` |
