@@ -126,7 +126,25 @@ SIGNOFF_FLAGS=--record``, to be followed by the ``eco_checks`` recipe
 pair_stage_slack_eco``). The number of workers changes how long a run takes,
 not its checks.
 
-ECO_TOP_RESULT
+At this commit the 12-worker run was in its DRC (mutants, IR drop and LVS
+passed).
+
+``--release`` on this build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``signoff/pending`` empty, ``signoff run signoff/NAME.toml --release``
+in the same checkout (``runs/signoff.csv`` holding this run's ``--record``
+figures), each into ``build/signoff/NAME.release``:
+
+==================  ============  =========================================  ===============
+Level               Verdict       Checks                                     Run
+==================  ============  =========================================  ===============
+symbol_partition    SIGNOFF PASS  29 passed, the lock and the record among   -j 3, to 07:00
+check_partition     SIGNOFF PASS  29 passed, the lock and the record among   -j 4, to 07:15
+==================  ============  =========================================  ===============
+
+The ECO partition's ``--release`` run (``-j 3``, from 07:33) and the tops'
+were not ended at this commit.
 
 
 First release run: c73dbb2 and 0fbe386, then 0e7088b, 2026-12-24

@@ -82,8 +82,9 @@ first run's second part had placed the top with one flop mirrored the other
 way (the placement stage's mirroring pass chose differently once in four
 runs of the same inputs), which explains why that rebuilt top differed; this
 run's top repeats the first part's and the fifth build's figures.
-At this commit the ECO top's sign-off is still running, so release 1.0 is
-not stated yet. The first release run (2026-12-24)
+`signoff run --release` on this build ends **SIGNOFF PASS** at both
+partitions (29 checks, lock and record among them). At this commit the ECO
+top's sign-off is still running, so release 1.0 is not stated yet. The first release run (2026-12-24)
 was stopped by a Makefile fault and ended in two parts on a rebuilt top
 (0e7088b); there `--release` passed at both partitions and the ECO
 partition, and the top's failed only on its mutants bench, which sign-off
