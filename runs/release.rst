@@ -126,8 +126,30 @@ SIGNOFF_FLAGS=--record``, to be followed by the ``eco_checks`` recipe
 pair_stage_slack_eco``). The number of workers changes how long a run takes,
 not its checks.
 
-At this commit the 12-worker run was in its DRC (mutants, IR drop and LVS
-passed).
+``make ldpc_decoder_eco-signoff SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record``
+(06:54 to 08:16, 4,901 s): **SIGNOFF PASS**, 30 checks: setup +42.2 ps at
+SS, hold +12.6 ps at FF, IR drop 1.558%, 8,174 cells, DRC clean on the
+deck's 256 sampled windows (4,880 s), LVS (2,498 s), mutants 28 of 30 and 18
+of 20; ``[frozen]`` found 0 changes of the top's netlist, placement, pins,
+pin order and outline, and ``levels`` read the ECO partition's and the
+symbol partition's runs of this build. ``--record`` wrote the ECO top's rows
+of ``runs/signoff.csv`` (the same figures as the frozen top's).
+
+Then ``make -k flat_timing_eco check_partition_eco-scan_shift
+pair_stage_slack_eco`` (08:16 to 08:30, exit 0):
+
+- ``make flat_timing_eco``, on this run's ECO partition, symbol partition and
+  ECO top sign-off outputs: **PASSED** in func and shift at SS and FF, no
+  broken budget, no unannotated net: setup +7.3 ps (SS), hold +6.7 ps (FF),
+  least budget margin +45.2 ps (SS) and +32.5 ps (FF).
+- ``make check_partition_eco-scan_shift``: 8 chains, 8,793 flops, PASS.
+- ``make pair_stage_slack_eco``: 167.1, 227.5, 152.8 and 70.4 ps (unit 1
+  output tree the least), all positive.
+
+The run, from the make's start to the end of these checks, took 7 h 11 min
+(01:19:39 to 08:30:18), with the ECO top's sign-off started again once as
+above. Every level of both designs ends **SIGNOFF PASS** in it, and every
+own check of both designs passes.
 
 ``--release`` on this build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -143,8 +165,11 @@ symbol_partition    SIGNOFF PASS  29 passed, the lock and the record among   -j 
 check_partition     SIGNOFF PASS  29 passed, the lock and the record among   -j 4, to 07:15
 ==================  ============  =========================================  ===============
 
-The ECO partition's ``--release`` run (``-j 3``, from 07:33) and the tops'
-were not ended at this commit.
+``signoff run signoff/check_partition_eco.toml -j 3 -D
+frozen_dir=build/check_partition --release`` (07:33 to 08:30): **SIGNOFF
+PASS**, 30 checks, the lock and the record among them. The two tops'
+``--release`` runs (the top's took 65 minutes alone with 14 workers in the
+first run) were not made: the session had no time left for them.
 
 
 First release run: c73dbb2 and 0fbe386, then 0e7088b, 2026-12-24

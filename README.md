@@ -82,15 +82,30 @@ first run's second part had placed the top with one flop mirrored the other
 way (the placement stage's mirroring pass chose differently once in four
 runs of the same inputs), which explains why that rebuilt top differed; this
 run's top repeats the first part's and the fifth build's figures.
-`signoff run --release` on this build ends **SIGNOFF PASS** at both
-partitions (29 checks, lock and record among them). At this commit the ECO
-top's sign-off is still running, so release 1.0 is not stated yet. The first release run (2026-12-24)
+The ECO design's top ends **SIGNOFF PASS** (+42.2/+12.6 ps, DRC clean on 256
+windows, LVS, `[frozen]` 0 changes of the top, levels on this run's
+partitions; its 7-worker start was stopped and the same make target run
+again with 12 workers to end within the session, 08:16), and flat timing of
+the ECO design **PASSED** in func and shift at SS and FF with no broken
+budget (+7.3/+6.7 ps, least budget +45.2 ps at SS and +32.5 ps at FF), as
+did the ECO scan shift (8,793 flops) and the offset stage slack (70.4 ps at
+its worst). The run took 7 h 11 min. `signoff run --release` on this build
+ends **SIGNOFF PASS** at both partitions and at the ECO partition (lock and
+record among their checks); the two tops' `--release` runs were not made in
+this session.
+
+**Release 1.0 is commit 73aa02d: signed off.** Both designs, the frozen one
+and the one with the late ECO, are signed off at every level (SIGNOFF PASS)
+and flat in the release run from a clean checkout of that commit, and
+`signoff/pending` is empty. Still to do at that commit: `--release` of the
+two tops. The first release run (2026-12-24)
 was stopped by a Makefile fault and ended in two parts on a rebuilt top
 (0e7088b); there `--release` passed at both partitions and the ECO
 partition, and the top's failed only on its mutants bench, which sign-off
 could not start ("Text file busy" with 14 workers).
 
-**Open.** `signoff/pending` holds no row. The release run takes about seven
+**Open.** `signoff/pending` holds no row. The two tops' `--release` runs on
+the second release run's build are not made. The release run takes about seven
 hours on this machine, close to a session's length: the check partition,
 the ECO's chain after it and the ECO top's sign-off run one after another. The top's
 placement stage made one different choice in its mirroring pass once in four
@@ -170,6 +185,9 @@ SRAM timing and power rest on typical-only views and are estimates.
 | Late ECO: check-node partition sign-off | SIGNOFF PASS, frozen pins, outline and placement | SIGNOFF PASS: setup +17.2 ps (SS), hold +10.5 ps (FF), IR 0.695%, 6,182 cells added and 3,467 removed, 0 frozen cells moved, 29 of 30 and 18 of 20 mutants | 435c6cd, `signoff run signoff/check_partition_eco.toml`, `runs/late_eco.rst` |
 | Late ECO, second release run: check-node partition sign-off | SIGNOFF PASS, frozen pins, outline and placement | SIGNOFF PASS: setup +7.3 ps (SS), hold +6.7 ps (FF), IR 0.695%, 78,081 cells, `[frozen]` 0 changes (3,467 removed cells excepted); built by the Makefile's chain, the same databases byte for byte as the first release run's | 73aa02d, `signoff run signoff/check_partition_eco.toml` in the second release run, `runs/release.rst` |
 | Late ECO, first release run: check-node partition sign-off | SIGNOFF PASS, frozen pins, outline and placement | SIGNOFF PASS: setup +7.3 ps (SS), hold +6.7 ps (FF), IR 0.695%, 78,081 cells, `[frozen]` passed; built by the Makefile's chain with one repair round | 0fbe386, `signoff run signoff/check_partition_eco.toml` in the first release run, `runs/release.rst` |
+| Late ECO, second release run: flat timing, ECO partition in all four places | held at every partition pin | passed in func and shift at SS and FF, no broken budget; setup +7.3 ps, hold +6.7 ps, least budget +45.2 ps (SS) and +32.5 ps (FF) | 73aa02d, `make flat_timing_eco` on the second release run's sign-off outputs, `runs/release.rst` |
+| Late ECO, second release run: the top with the ECO partition | SIGNOFF PASS, the frozen top unchanged | SIGNOFF PASS: setup +42.2 ps, hold +12.6 ps, DRC clean on 256 windows, LVS, IR 1.558%, `[frozen]` netlist, placement, pins, pin order and outline of the top with 0 changes | 73aa02d, `make ldpc_decoder_eco-signoff` with `--record` (12 workers), `runs/release.rst` |
+| Late ECO, second release run: offset stage slack at SS and scan | positive; the 15 new registers on the chains | 70.4 ps worst (unit 1 output tree), 152.8 to 227.5 ps in the others; 8 chains pass shift, 8,793 flops | 73aa02d, `make pair_stage_slack_eco` and `make check_partition_eco-scan_shift` in the second release run |
 | Late ECO, first release run: flat timing, ECO partition in all four places | held at every partition pin | passed in func and shift at SS and FF, no broken budget; setup +7.3 ps, hold +6.7 ps, least budget +44.5 ps (SS) and +36.2 ps (FF) | 0fbe386 (ECO partition) and 0e7088b (top), `make flat_timing_eco` on the first release run's sign-off outputs, `runs/release.rst` |
 | Late ECO: flat timing, ECO partition in all four places | held at every partition pin | passed in func and shift at SS and FF, no broken budget; setup +17.1 ps, hold +10.2 ps | 435c6cd (ECO) and 545e3cf (top), `flow/flat_timing.py --reports build/flat_timing_eco` |
 | Late ECO: offset stage slack at SS | positive (the frozen stage kept at least 350 ps for it) | 72.2 ps worst (unit 1 output tree, 472.9 ps frozen); 152.5 to 224.5 ps in the others | 435c6cd, `make pair_stage_slack_eco` |
