@@ -387,7 +387,7 @@ its make target:
   once, because it and ``make flat_timing`` were started as two makes side by
   side and both wrote the views' stamp (``build/stamps/views.new``); it was
   started again once the other make had written the stamp. The stamp recipe
-is not safe for two makes at once.
+  was not safe for two makes at once (73aa02d makes it so).
 - ``make targets``: all pass; channels widest 11.988 um, SLVT 0.9% at the
   top (70 of 8,174 cells), summed IR drop 2.114% VDD and 2.250% VSS.
 - ``make scan_shift SCAN_LEVELS=ldpc_decoder``: see above.

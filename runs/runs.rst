@@ -141,7 +141,7 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-25  73aa02d  all, flat         sign-off    +19.6  0     +3.1                  PASSED: least budget +32.5 ps
 12-25  73aa02d  ldpc_decoder      scan shift                                     8 chains pass, flat, 39,510 flops
 12-25  73aa02d  check_partition   ECO stage   +7.3   0     +6.7   0         0    2nd release run; same bytes as the first
-12-25  73aa02d  check_partition   ECO sign-off +7.3  0     +6.7   0         0    2nd release run: SIGNOFF PASS, [frozen] 0
+12-25  73aa02d  check_partition   sign-off    +7.3   0     +6.7   0         0    ECO, 2nd release run: SIGNOFF PASS
 12-25  73aa02d  ldpc_decoder_eco  sign-off    +42.2  0     +12.6  0         0    2nd release run: SIGNOFF PASS, 12 workers
 12-25  73aa02d  all, flat (ECO)   sign-off    +7.3   0     +6.7                  PASSED: least budget +32.5 ps
 12-25  73aa02d  partitions        release                                        3 of 3 SIGNOFF PASS with --release
