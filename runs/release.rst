@@ -151,6 +151,10 @@ The run, from the make's start to the end of these checks, took 7 h 11 min
 above. Every level of both designs ends **SIGNOFF PASS** in it, and every
 own check of both designs passes.
 
+``make handoff`` on this build (08:32 to 08:41, exit 0):
+``build/handoff/frozen`` and ``build/handoff/eco``, 56 lines in each
+``MANIFEST.txt``.
+
 ``--release`` on this build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -89,7 +89,8 @@ again with 12 workers to end within the session, 08:16), and flat timing of
 the ECO design **PASSED** in func and shift at SS and FF with no broken
 budget (+7.3/+6.7 ps, least budget +45.2 ps at SS and +32.5 ps at FF), as
 did the ECO scan shift (8,793 flops) and the offset stage slack (70.4 ps at
-its worst). The run took 7 h 11 min. `signoff run --release` on this build
+its worst). The run took 7 h 11 min, and `make handoff` then built both designs' views
+on its build (56 files listed each). `signoff run --release` on this build
 ends **SIGNOFF PASS** at both partitions and at the ECO partition (lock and
 record among their checks); the two tops' `--release` runs were not made in
 this session.
