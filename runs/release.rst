@@ -167,13 +167,38 @@ Level               Verdict       Checks                                     Run
 ==================  ============  =========================================  ===============
 symbol_partition    SIGNOFF PASS  29 passed, the lock and the record among   -j 3, to 07:00
 check_partition     SIGNOFF PASS  29 passed, the lock and the record among   -j 4, to 07:15
+ldpc_decoder        SIGNOFF PASS  30 passed, the lock and the record among   -j 7, to 10:48 *
+ldpc_decoder_eco    SIGNOFF PASS  31 passed, the lock, frozen and the        -j 7, to 10:49 *
+                                  record among
 ==================  ============  =========================================  ===============
 
 ``signoff run signoff/check_partition_eco.toml -j 3 -D
 frozen_dir=build/check_partition --release`` (07:33 to 08:30): **SIGNOFF
-PASS**, 30 checks, the lock and the record among them. The two tops'
-``--release`` runs (the top's took 65 minutes alone with 14 workers in the
-first run) were not made: the session had no time left for them.
+PASS**, 30 checks, the lock and the record among them.
+
+\* The two tops' ``--release`` runs were made in the next session (the same day), on the same
+build (kept under ``/var/cache``, nothing rebuilt) and in the same checkout
+pulled to 31fa7a9, whose changes from 73aa02d are records only (README and
+``runs/``). They ran side by side with 7 workers each, from 09:00:53 UTC:
+
+- ``signoff run signoff/ldpc_decoder.toml -j 7 --release --out
+  build/signoff/ldpc_decoder.release``: **SIGNOFF PASS**, 30 passed (frozen,
+  antenna, rebuilt and faults not applicable), 1 h 47 min 50 s wall,
+  12.4 GB peak. Setup +42.2 ps, hold +12.6 ps, the same figures as the
+  ``--record`` run. DRC took 6,462 s, LVS 2,298 s and mutants 1,531 s.
+- ``signoff run signoff/ldpc_decoder_eco.toml -j 7 -D
+  check_dir=build/check_partition_eco -D top_dir=build/ldpc_decoder_eco -D
+  check_report=build/signoff/check_partition_eco/report.json -D
+  design_file=build/eco/ldpc_decoder.json --release --out
+  build/signoff/ldpc_decoder_eco.release`` (the make target's flags with
+  ``--release``): **SIGNOFF PASS**, 31 passed (antenna, rebuilt and faults
+  not applicable), ``[frozen]`` 5 of 5, 1 h 48 min 47 s wall, 13.0 GB peak.
+  Setup +42.2 ps, hold +12.6 ps. DRC took 6,520 s and LVS 2,342 s.
+
+Both mutants runs passed with the same four survivors as ``mutants.rst``
+lists (22, 26, 98 and 106); neither met the start race of the first run.
+Every level of both designs has now ended **SIGNOFF PASS** with
+``--release`` on the second release run's build.
 
 
 First release run: c73dbb2 and 0fbe386, then 0e7088b, 2026-12-24

@@ -145,6 +145,8 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-25  73aa02d  ldpc_decoder_eco  sign-off    +42.2  0     +12.6  0         0    2nd release run: SIGNOFF PASS, 12 workers
 12-25  73aa02d  all, flat (ECO)   sign-off    +7.3   0     +6.7                  PASSED: least budget +32.5 ps
 12-25  73aa02d  partitions        release                                        3 of 3 SIGNOFF PASS with --release
+12-25  31fa7a9  ldpc_decoder      release     +42.2  0     +12.6  0         0    SIGNOFF PASS with --release, 108 min
+12-25  31fa7a9  ldpc_decoder_eco  release     +42.2  0     +12.6  0         0    SIGNOFF PASS with --release, 109 min
 =====  =======  ================  ==========  =====  ====  =====  ========  ===  ==================================
 
 Records: ``synthesis.rst`` (cell counts and the list depth), ``placement.rst``

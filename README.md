@@ -91,22 +91,23 @@ budget (+7.3/+6.7 ps, least budget +45.2 ps at SS and +32.5 ps at FF), as
 did the ECO scan shift (8,793 flops) and the offset stage slack (70.4 ps at
 its worst). The run took 7 h 11 min, and `make handoff` then built both designs' views
 on its build (56 files listed each). `signoff run --release` on this build
-ends **SIGNOFF PASS** at both partitions and at the ECO partition (lock and
-record among their checks); the two tops' `--release` runs were not made in
-this session.
+ends **SIGNOFF PASS** at every level of both designs (lock and record among
+their checks): the partitions and the ECO partition in that session, and the
+two tops in the next one on the same build (side by side with 7 workers
+each, 108 and 109 minutes, setup +42.2 ps and hold +12.6 ps at both; the
+checkout then at 31fa7a9, whose changes from 73aa02d are records only).
 
 **Release 1.0 is commit 73aa02d: signed off.** Both designs, the frozen one
 and the one with the late ECO, are signed off at every level (SIGNOFF PASS)
 and flat in the release run from a clean checkout of that commit, and
-`signoff/pending` is empty. Still to do at that commit: `--release` of the
-two tops. The first release run (2026-12-24)
+`signoff/pending` is empty. Every level of both designs also ends SIGNOFF
+PASS with `--release` on that run's build. The first release run (2026-12-24)
 was stopped by a Makefile fault and ended in two parts on a rebuilt top
 (0e7088b); there `--release` passed at both partitions and the ECO
 partition, and the top's failed only on its mutants bench, which sign-off
 could not start ("Text file busy" with 14 workers).
 
-**Open.** `signoff/pending` holds no row. The two tops' `--release` runs on
-the second release run's build are not made. The release run takes about seven
+**Open.** `signoff/pending` holds no row. The release run takes about seven
 hours on this machine, close to a session's length: the check partition,
 the ECO's chain after it and the ECO top's sign-off run one after another. The top's
 placement stage made one different choice in its mirroring pass once in four
