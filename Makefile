@@ -24,6 +24,10 @@ BLOCKS_check_partition :=
 BLOCKS_symbol_partition :=
 BLOCKS_ldpc_decoder := $(PARTITIONS)
 
+# Each long step adds its name, start, end and wall time to build/times.txt.
+TIMED := $(CURDIR)/flow/timed.sh
+export TIMES_FILE := $(CURDIR)/build/times.txt
+
 # Keep TMPDIR short, since Yosys's abc hangs under a long one.
 export TMPDIR := /tmp
 
@@ -33,7 +37,7 @@ BLOCK_STAGE ?= finish
 
 TOOL_VERSIONS := $(shell yosys -V; sta -version; openroad -version 2>/dev/null)
 
-.PHONY: all views synth lint cases bench four_state reset_depth reset_depth_test early targets channels_test flat_timing scan_shift scan_netlists signoff ci ci_flow clean FORCE \
+.PHONY: all views synth lint cases bench four_state reset_depth reset_depth_test early targets spares_test place_repeat channels_test flat_timing scan_shift scan_netlists signoff ci ci_flow clean FORCE \
 	$(foreach level,$(LEVELS),$(level)-synth $(level)-early $(level)-targets $(level)-signoff $(level)-picture \
 	$(foreach stage,$(STAGES),$(level)-$(stage) $(level)-$(stage)-timing))
 all: $(foreach level,$(LEVELS),$(level)-finish)
@@ -75,7 +79,7 @@ $(LEVELS:%=build/stamps/%-synth): build/stamps/%-synth: FORCE flow/synth.tcl $$(
 
 build/%/synth.v: build/stamps/%-synth
 	@mkdir -p build/$*/logs
-	LEVEL=$* BLOCKS='$(BLOCKS_$*)' SYNTH_VT='$(SYNTH_VT)' NUM_THREADS=$(NUM_THREADS) \
+	$(TIMED) $*-synth env LEVEL=$* BLOCKS='$(BLOCKS_$*)' SYNTH_VT='$(SYNTH_VT)' NUM_THREADS=$(NUM_THREADS) \
 		yosys -q -l build/$*/logs/synth.log -c flow/synth.tcl > /dev/null
 	@grep -m1 'cells$$' build/$*/synth_stat.txt
 
@@ -105,7 +109,7 @@ SESSIONS_finish := flow/partition/view.tcl
 SESSIONS_ldpc_decoder_global_route := flow/ldpc_decoder/one_corner.tcl
 SESSIONS_ldpc_decoder_eco := flow/partition/extract.tcl flow/ldpc_decoder/eco_budgets.tcl flow/ldpc_decoder/budgets.tcl
 
-stage_inputs = build/$(1)/$(PREVIOUS_$(2)) $(wildcard flow/lib.tcl flow/scan.tcl flow/route_lib.tcl flow/pins/* flow/$(1)/setup.tcl flow/$(1)/lib.tcl flow/partition/$(2).tcl) \
+stage_inputs = build/$(1)/$(PREVIOUS_$(2)) $(wildcard flow/lib.tcl flow/spares.tcl flow/scan.tcl flow/route_lib.tcl flow/pins/* flow/$(1)/setup.tcl flow/$(1)/lib.tcl flow/partition/$(2).tcl) \
 	flow/$(1)/$(2).tcl $(wildcard constraints/$(1).*.sdc) $(VIEWS) \
 	$(if $(filter ldpc_decoder,$(1)),$(SESSIONS_$(1)_$(2)),$(SESSIONS_$(2)))
 # The partitions' views are named, not found by wildcard: a wildcard is read when make starts, so in a
@@ -122,7 +126,7 @@ block_views = $(if $(filter ldpc_decoder,$(1)),$(PARTITIONS:%=build/%/$(BLOCK_ST
 PARTITION_LATENCIES := $(foreach partition,$(PARTITIONS),$(foreach corner,slow fast,build/$(partition)/$(partition)_$(corner).latency))
 
 define partition_latency
-build/stamps/$(1)-latency: FORCE build/$(1)/finish.odb build/$(1)/eco.spef flow/partition/clock_latency.tcl flow/lib.tcl flow/route_lib.tcl \
+build/stamps/$(1)-latency: FORCE build/$(1)/finish.odb build/$(1)/eco.spef flow/partition/clock_latency.tcl flow/lib.tcl flow/spares.tcl flow/route_lib.tcl \
 		$(wildcard constraints/$(1).*.sdc)
 	$$(call stamp,$(TOOL_VERSIONS))
 
@@ -132,8 +136,8 @@ build/$(1)/$(1).lef $(foreach corner,fast slow typical,build/$(1)/$(1)_$(corner)
 
 build/$(1)/$(1)_slow.latency build/$(1)/$(1)_fast.latency &: build/stamps/$(1)-latency
 	for corner in slow fast; do \
-		LEVEL=$(1) CORNER=$$$$corner openroad -no_init -no_splash -exit -threads $(NUM_THREADS) \
-			-log build/$(1)/logs/clock_latency.$$$$corner.log flow/partition/clock_latency.tcl; \
+		$(TIMED) $(1)-latency.$$$$corner env LEVEL=$(1) CORNER=$$$$corner openroad -no_init -no_splash -exit \
+			-threads $(NUM_THREADS) -log build/$(1)/logs/clock_latency.$$$$corner.log flow/partition/clock_latency.tcl; \
 	done
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_latency,$(partition))))
@@ -146,8 +150,8 @@ build/stamps/$(1)-$(2): FORCE $(call stage_inputs,$(1),$(2)) $(call block_views,
 
 build/$(1)/$(2).odb: build/stamps/$(1)-$(2)
 	@mkdir -p build/$(1)/logs build/$(1)/reports
-	LEVEL=$(1) NUM_THREADS=$(NUM_THREADS) openroad -no_init -no_splash -exit -threads $(NUM_THREADS) \
-		-log build/$(1)/logs/$(2).log flow/$(1)/$(2).tcl
+	$(TIMED) $(1)-$(2) env LEVEL=$(1) NUM_THREADS=$(NUM_THREADS) openroad -no_init -no_splash -exit \
+		-threads $(NUM_THREADS) -log build/$(1)/logs/$(2).log flow/$(1)/$(2).tcl
 
 # Timing of the stage, one corner a session
 $(1)-$(2)-timing: build/$(1)/$(2).odb
@@ -216,8 +220,8 @@ ECO_SESSION = openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 # names its cell in TO.destroy, whose wires the next session destroys first.
 eco_route = rm -f $(ECO_OUT)/reports/$(2).destroy; \
 	for attempt in 1 2 3; do \
-		if ECO_DIR=$(ECO_OUT) FROM=$(1) TO=$(2) $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.$(2).$$attempt.log \
-			flow/check_partition/late_eco_route.tcl; then break; fi; \
+		if $(TIMED) late_eco-$(3).$$attempt env ECO_DIR=$(ECO_OUT) FROM=$(1) TO=$(2) $(ECO_SESSION) \
+			-log $(ECO_OUT)/logs/late_eco.$(3).$$attempt.log flow/check_partition/late_eco_route.tcl; then break; fi; \
 		if [ $$attempt = 3 ] || [ ! -f $(ECO_OUT)/reports/$(2).destroy ]; then exit 1; fi; \
 	done
 ECO_IN_ROOT = cd $(ECO_OUT)/root && env LEVEL=check_partition
@@ -225,52 +229,62 @@ ECO_IN_ROOT = cd $(ECO_OUT)/root && env LEVEL=check_partition
 $(ECO_OUT)/finish.odb: $(ECO_FROZEN_DIR)/finish.odb $(ECO_FROZEN_DIR)/synth.v $(ECO_OUT)/synth.v \
 		flow/eco_patch.py flow/eco_except.py $(wildcard flow/check_partition/late_eco*.tcl) flow/partition/extract.tcl \
 		flow/partition/eco_check.tcl flow/partition/finish.tcl flow/partition/view.tcl flow/check_partition/finish.tcl \
-		flow/lib.tcl flow/route_lib.tcl constraints/check_partition.func.sdc constraints/check_partition.view.sdc $(VIEWS)
+		flow/lib.tcl flow/spares.tcl flow/route_lib.tcl constraints/check_partition.func.sdc constraints/check_partition.view.sdc $(VIEWS)
 	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
 	rm -f $(ECO_OUT)/repaired.odb $@
 	python3 flow/eco_patch.py --frozen $(ECO_FROZEN_DIR)/synth.v --changed $(ECO_OUT)/synth.v \
 		--out $(ECO_OUT)/patch.json
-	FROZEN_DIR=$(ECO_FROZEN_DIR) ECO_DIR=$(ECO_OUT) $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.log \
-		flow/check_partition/late_eco.tcl
+	$(TIMED) late_eco-patch env FROZEN_DIR=$(ECO_FROZEN_DIR) ECO_DIR=$(ECO_OUT) $(ECO_SESSION) \
+		-log $(ECO_OUT)/logs/late_eco.log flow/check_partition/late_eco.tcl
 	python3 flow/eco_except.py $(ECO_OUT)/reports/removed_cells.txt signoff/check_partition_eco.frozen.toml
-	ECO_DIR=$(ECO_OUT) FROM=placed TO=routed $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.route.log \
-		flow/check_partition/late_eco_full_route.tcl
-	ECO_DIR=$(ECO_OUT) FROM=routed TO=ported $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.ports.log \
-		flow/check_partition/late_eco_ports.tcl
-	$(call eco_route,ported,route)
+	$(TIMED) late_eco-full_route env ECO_DIR=$(ECO_OUT) FROM=placed TO=routed $(ECO_SESSION) \
+		-log $(ECO_OUT)/logs/late_eco.route.log flow/check_partition/late_eco_full_route.tcl
+	$(TIMED) late_eco-ports env ECO_DIR=$(ECO_OUT) FROM=routed TO=ported $(ECO_SESSION) \
+		-log $(ECO_OUT)/logs/late_eco.ports.log flow/check_partition/late_eco_ports.tcl
+	$(call eco_route,ported,route,route)
 	$(ECO_IN_ROOT) STAGE=route SPEF=build/check_partition/route.spef $(ECO_SESSION) \
 		-log build/check_partition/logs/late_eco.extract.log flow/partition/extract.tcl
-	ECO_DIR=$(ECO_OUT) $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.repair.log flow/check_partition/late_eco_repair.tcl
+	$(TIMED) late_eco-repair env ECO_DIR=$(ECO_OUT) $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.repair.log \
+		flow/check_partition/late_eco_repair.tcl
 	if [ -f $(ECO_OUT)/repaired.odb ]; then \
-		$(call eco_route,repaired,eco); \
+		$(call eco_route,repaired,eco,eco); \
 	fi
 	ECO_DIR=$(ECO_OUT) FROM=eco TO=eco $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.names.log \
 		flow/check_partition/late_eco_names.tcl
 	$(ECO_IN_ROOT) STAGE=eco SPEF=build/check_partition/eco.spef $(ECO_SESSION) \
 		-log build/check_partition/logs/late_eco.extract_eco.log flow/partition/extract.tcl
+	rm -f $(ECO_OUT)/repaired.odb
+	$(TIMED) late_eco-repair2 env ECO_DIR=$(ECO_OUT) FROM=eco $(ECO_SESSION) -log $(ECO_OUT)/logs/late_eco.repair2.log \
+		flow/check_partition/late_eco_repair.tcl
+	if [ -f $(ECO_OUT)/repaired.odb ]; then \
+		$(call eco_route,repaired,eco,eco2); \
+		$(ECO_IN_ROOT) STAGE=eco SPEF=build/check_partition/eco.spef $(ECO_SESSION) \
+			-log build/check_partition/logs/late_eco.extract_eco2.log flow/partition/extract.tcl; \
+	fi
 	$(ECO_IN_ROOT) STAGE=eco SPEF=build/check_partition/eco.spef $(ECO_SESSION) \
 		-log build/check_partition/logs/late_eco.eco_check.log flow/partition/eco_check.tcl
-	$(ECO_IN_ROOT) $(ECO_SESSION) -log build/check_partition/logs/late_eco.finish.log flow/check_partition/finish.tcl
+	$(ECO_IN_ROOT) $(TIMED) late_eco-finish $(ECO_SESSION) -log build/check_partition/logs/late_eco.finish.log \
+		flow/check_partition/finish.tcl
 	cat $(ECO_OUT)/reports/late_eco.rpt $(ECO_OUT)/reports/eco.rpt $(ECO_OUT)/reports/finish.rpt
 
 check_partition_eco-signoff: $(ECO_OUT)/finish.odb
-	signoff run signoff/check_partition_eco.toml -j $(SIGNOFF_THREADS) -D frozen_dir=$(ECO_FROZEN_DIR) $(SIGNOFF_FLAGS) \
+	$(TIMED) check_partition_eco-signoff signoff run signoff/check_partition_eco.toml -j $(SIGNOFF_THREADS) -D frozen_dir=$(ECO_FROZEN_DIR) $(SIGNOFF_FLAGS) \
 		--out build/signoff/check_partition_eco
 
 # The decoder with the ECO partition in all four places: the top's frozen database with the ECO's views,
 # scan shift through the ECO netlist's chains, and flat timing from the sign-off outputs.
 .PHONY: ldpc_decoder_eco-signoff check_partition_eco-scan_shift flat_timing_eco
 ECO_TOP := build/ldpc_decoder_eco
-$(ECO_TOP)/finish.odb: $(ECO_OUT)/finish.odb build/ldpc_decoder/finish.odb flow/ldpc_decoder/eco_top.tcl \
+$(ECO_TOP)/finish.odb: $(ECO_OUT)/finish.odb build/ldpc_decoder/finish.odb flow/ldpc_decoder/eco_top.tcl flow/spares.tcl \
 		flow/ldpc_decoder/eco_top_core.tcl
 	@mkdir -p $(ECO_TOP)/abstracts
 	ln -sfn $(CURDIR)/$(ECO_OUT) $(ECO_TOP)/abstracts/check_partition
 	ln -sfn $(CURDIR)/build/symbol_partition $(ECO_TOP)/abstracts/symbol_partition
-	LEVEL=ldpc_decoder OUT=$(ECO_TOP) FLOW_ABSTRACTS=$(ECO_TOP)/abstracts openroad -no_init -no_splash -exit \
-		-threads $(NUM_THREADS) -log $(ECO_TOP)/eco_top.log flow/ldpc_decoder/eco_top.tcl
+	$(TIMED) ldpc_decoder_eco-finish env LEVEL=ldpc_decoder OUT=$(ECO_TOP) FLOW_ABSTRACTS=$(ECO_TOP)/abstracts \
+		openroad -no_init -no_splash -exit -threads $(NUM_THREADS) -log $(ECO_TOP)/eco_top.log flow/ldpc_decoder/eco_top.tcl
 
 ldpc_decoder_eco-signoff: $(ECO_TOP)/finish.odb build/eco/ldpc_decoder.json
-	signoff run signoff/ldpc_decoder_eco.toml -j $(SIGNOFF_THREADS) -D check_dir=$(ECO_OUT) -D top_dir=$(ECO_TOP) \
+	$(TIMED) ldpc_decoder_eco-signoff signoff run signoff/ldpc_decoder_eco.toml -j $(ECO_TOP_SIGNOFF_THREADS) -D check_dir=$(ECO_OUT) -D top_dir=$(ECO_TOP) \
 		-D check_report=build/signoff/check_partition_eco/report.json \
 		-D design_file=build/eco/ldpc_decoder.json $(SIGNOFF_FLAGS) \
 		--out build/signoff/ldpc_decoder_eco
@@ -374,9 +388,12 @@ $(LEVELS:%=%-early): %-early: $$(EARLY_FROM_$$*) views
 	signoff run signoff/$*.toml --early $(EARLY_FROM_$*) --out build/signoff/$*.early
 
 # PROJECT TARGETS
-# Utilization, outline, SLVT and top channels of each level's database, then the static IR drop summed
-# over the levels from the sign-off reports. Every level is judged before the recipe fails.
+# Utilization, outline, SLVT and top channels of each level's database, the static IR drop summed over
+# the levels from the sign-off reports, and the spares of every finished database of both designs
+# (flow/spares_check.tcl). Every level is judged before the recipe fails.
 TARGETS_STAGE ?= finish
+SPARE_DATABASES := $(foreach level,$(LEVELS),$(level):build/$(level)/finish.odb) check_partition:$(ECO_OUT)/finish.odb \
+	ldpc_decoder:$(ECO_TOP)/finish.odb
 
 targets:
 	@failed=0; for level in $(PARTITIONS); do \
@@ -388,7 +405,28 @@ targets:
 			flow/targets.tcl || failed=1; \
 	done; \
 	python3 flow/ir_sum.py || failed=1; \
+	for entry in $(SPARE_DATABASES); do \
+		LEVEL=$${entry%%:*} DATABASE=$${entry#*:} openroad -no_init -no_splash -exit -threads $(NUM_THREADS) \
+			flow/spares_check.tcl | grep -E '^(PASS|FAIL) spares' || failed=1; \
+	done; \
 	exit $$failed
+
+# Two more runs of each level's placement stage on the build's floorplan, which must give the build's
+# database byte for byte. Each takes four threads, so the levels run one after another.
+place_repeat:
+	@failed=0; for level in $(LEVELS); do flow/place_repeat.sh $$level 2 || failed=1; done; exit $$failed
+
+# The spare check seen to fail: the placed check partition with one spare gate removed
+spares_test:
+	@mkdir -p build/spares_test
+	DATABASE=build/check_partition/place.odb OUT=build/spares_test/removed.odb REMOVE=spare_00_xor2_1 \
+		openroad -no_init -no_splash -exit -threads $(NUM_THREADS) -log build/spares_test/remove.log \
+		flow/spares_test.tcl > /dev/null
+	if LEVEL=check_partition DATABASE=build/spares_test/removed.odb SPARE_FLOPS_FREE=1 openroad -no_init -no_splash \
+			-exit -threads $(NUM_THREADS) flow/spares_check.tcl > build/spares_test/check.log; then \
+		echo "spares_test: the check passed a database without spare_00_xor2_1"; exit 1; fi
+	grep '^FAIL spares check_partition: spare_00_xor2_1 is missing' build/spares_test/check.log
+	@echo "spares_test: the check failed the database without spare_00_xor2_1, as it must"
 
 # The channel target seen to fail: the top with the symbol partition moved 2.016 um east.
 channels_test:
@@ -421,8 +459,17 @@ SIGNOFF_FLAGS ?=
 # its run, took three hours with 4 on the release run's machine.
 SIGNOFF_THREADS ?= $(NUM_THREADS)
 
+# SCHEDULE
+# The late ECO's chain after the check partition, the ECO partition's sign-off and the ECO top's set the
+# length of a release run (7 h 11 min for release 1.0, when the chain shared the cores with four other
+# jobs). The frozen design's sign-off and checks therefore run at a lower priority beside them, and the
+# ECO top's sign-off, which starts last, takes more workers.
+LATER := nice -n 10
+ECO_TOP_SIGNOFF_THREADS ?= 12
+
 $(LEVELS:%=%-signoff): %-signoff: %-finish
-	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$*
+	$(TIMED) $*-signoff $(LATER) signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+		--out build/signoff/$*
 
 ldpc_decoder-signoff: $(PARTITIONS:%=%-signoff)
 
@@ -431,15 +478,17 @@ ldpc_decoder-signoff: $(PARTITIONS:%=%-signoff)
 # every level took longer than one session when they ran one after the other.
 .PHONY: frozen_checks eco_signoff eco_checks
 frozen_checks: ldpc_decoder-signoff
-	$(MAKE) -k targets flat_timing scan_shift pair_stage_slack
+	$(TIMED) frozen_checks $(LATER) $(MAKE) -k flat_timing scan_shift pair_stage_slack
 
 eco_signoff: check_partition_eco-signoff build/ldpc_decoder/finish.odb
 	$(MAKE) ldpc_decoder_eco-signoff
 
 eco_checks: eco_signoff
-	$(MAKE) -k flat_timing_eco check_partition_eco-scan_shift pair_stage_slack_eco
+	$(TIMED) eco_checks $(MAKE) -k flat_timing_eco check_partition_eco-scan_shift pair_stage_slack_eco
 
+# The project targets read every finished database of both designs.
 signoff: frozen_checks eco_checks
+	$(TIMED) targets $(MAKE) -k targets
 
 # Flat timing of the whole decoder from every level's sign-off output. A
 # development run (FLAT_DEVELOPMENT=1) takes placed databases from
@@ -471,6 +520,12 @@ ci_flow:
 	$(MAKE) early EARLY_FROM_check_partition=build/check_partition/place.odb
 	LEVEL=check_partition openroad -no_init -no_splash -exit -threads $(NUM_THREADS) flow/check_floorplan.tcl
 	$(MAKE) check_partition-targets TARGETS_STAGE=floorplan
+	LEVEL=check_partition DATABASE=build/check_partition/place.odb SPARE_FLOPS_FREE=1 openroad -no_init -no_splash \
+		-exit -threads $(NUM_THREADS) flow/spares_check.tcl | grep -E '^(PASS|FAIL) spares'
+	$(MAKE) spares_test
 
 clean:
 	rm -rf build/views build/stamps build/synth $(LEVELS:%=build/%)
+
+include flow/digest.mk
+include tb/scan_shift/spare_test.mk

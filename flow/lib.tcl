@@ -400,3 +400,68 @@ proc check_placed_level {} {
     error "$unconnected supply pins meet no net"
   }
 }
+
+# MIRRORING
+# optimize_mirroring takes its nets in the order of a hash map keyed by their addresses, so nets of equal
+# length come in a different order from run to run, and the top's placement once mirrored one flop the
+# other way. This pass takes the cells by name and mirrors one where that shortens its nets.
+proc mirror_cells {} {
+  set flip {R0 MY MY R0 MX R180 R180 MX}
+  set cells {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [$inst isFixed]} {
+      continue
+    }
+    lappend cells [list [$inst getName] $inst]
+  }
+  set sizes {}
+  set mirrored 0
+  set signal_nets [lsearch -all -inline -not [lmap net [[block] getNets] {
+    expr {[$net getSigType] eq "SIGNAL" ? $net : ""}
+  }] ""]
+  set start_length [nets_half_perimeter $signal_nets]
+  foreach entry [lsort -index 0 $cells] {
+    set inst [lindex $entry 1]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set name [$net getName]
+      if {![dict exists $sizes $name]} {
+        dict set sizes $name [llength [$net getITerms]]
+      }
+      if {[dict get $sizes $name] <= 100} {
+        dict set nets $name $net
+      }
+    }
+    if {[dict size $nets] == 0} {
+      continue
+    }
+    set before [nets_half_perimeter [dict values $nets]]
+    set orient [$inst getOrient]
+    $inst setLocationOrient [dict get $flip $orient]
+    set after [nets_half_perimeter [dict values $nets]]
+    if {$after < $before} {
+      incr mirrored
+    } else {
+      $inst setLocationOrient $orient
+    }
+  }
+  set end_length [nets_half_perimeter $signal_nets]
+  puts [format "mirroring: %d of %d cells mirrored, half perimeter %.1f to %.1f um (%+.2f%%)" $mirrored \
+    [llength $cells] [microns $start_length] [microns $end_length] [expr {100.0 * ($end_length - $start_length) / $start_length}]]
+}
+
+proc nets_half_perimeter {nets} {
+  set length 0
+  foreach net $nets {
+    set box [$net getTermBBox]
+    incr length [expr {[$box dx] + [$box dy]}]
+  }
+  return $length
+}
+
+source flow/spares.tcl

@@ -13,6 +13,11 @@ if {[catch {source flow/partition/eco.tcl} message options]} {
     error $message [dict get $options -errorinfo]
   }
   set stream [open [report_file $level eco.rpt] a]
+  if {[info exists ::env(ECO_ROUND)]} {
+    puts $stream "second round undone: the detailed route stopped with $message; the stage keeps the first round's database"
+    close $stream
+    return
+  }
   puts $stream "repair undone: the detailed route stopped with $message; the stage keeps the routed database"
   close $stream
   file copy -force [stage_file $level route] [stage_file $level eco]

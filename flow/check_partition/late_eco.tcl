@@ -172,8 +172,9 @@ note "patch: [llength $added] cells added ([expr {[llength $added] - [llength [d
  $changed_registers registers with new inputs, [dict size $eco_nets] nets added"
 
 # SWEEP
-# Gates left without a load, back from the changed registers' old input nets, are removed. Nets that
-# lost a load keep a wire to the removed pin, so they are routed again too.
+# Gates left without a load, back from the changed registers' old input nets, are removed. The sweep
+# keeps to those cones, and a dont_touch cell (every spare) is never removed, though a spare's output
+# is open. Nets that lost a load keep a wire to the removed pin, so they are routed again too.
 # The work list holds names, since a net can be reached twice and may be gone by then.
 # Empty nets go only after incremental routing, which keeps a list of the nets that it must route.
 set removed 0
@@ -207,7 +208,7 @@ while {[llength $work] > 0} {
   set kept 0
   foreach iterm $drivers {
     set inst [$iterm getInst]
-    if {[is_register $inst] || [[$inst getMaster] isBlock]} {
+    if {[is_register $inst] || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
       set kept 1
       continue
     }

@@ -4,10 +4,11 @@ source flow/check_partition/setup.tcl
 
 # TIMING ON EXTRACTED WIRES
 set eco_dir $::env(ECO_DIR)
+set from [expr {[info exists ::env(FROM)] ? $::env(FROM) : "route"}]
 set file $eco_dir/reports/late_eco.rpt
 read_platform
 read_corners {slow fast}
-read_db $eco_dir/route.odb
+read_db $eco_dir/$from.odb
 set ::clock_tree_built 1
 read_repair_constraints constraints/$level.view.sdc
 set_repair_rc
@@ -15,10 +16,10 @@ set_wire_rc -clock -layer M5
 set_repair_cells
 set_dont_use {HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 foreach corner {slow fast} {
-  read_spef -corner $corner $eco_dir/route.spef
+  read_spef -corner $corner $eco_dir/$from.spef
 }
 set stream [open $file a]
-puts $stream "routed, extracted"
+puts $stream [expr {$from eq "route" ? "routed, extracted" : "second round: $from, extracted"}]
 close $stream
 report_corner_slack $file
 report_check_types -max_slew -max_capacitance -violators > $eco_dir/reports/route.electrical.rpt
@@ -30,14 +31,17 @@ puts $stream "slew and capacitance violators: $violators"
 close $stream
 
 # REPAIR
-# As in the frozen partition's ECO stage: only where the routed ECO misses its limits, or keeps less
-# than 5 ps of setup or 6 ps of hold. Only new and resized cells move, and their nets lose their wires
-# for the detailed route that follows.
-if {$setup_slack >= 5.0 && $hold_slack >= 6.0 && $violators == 0} {
+# Only where the routed ECO misses its limits or keeps less than the repair's own margins of 15 ps of
+# setup and 10 ps of hold. One round on the first build's wires ended at +7.3 and +6.7 ps, so a second
+# round runs on the first round's routed and extracted database. Only new and resized cells move, and
+# their nets lose their wires for the detailed route that follows.
+if {$setup_slack >= 15.0 && $hold_slack >= 10.0 && $violators == 0} {
   set stream [open $file a]
   puts $stream "repair: none needed"
   close $stream
-  write_db $eco_dir/eco.odb
+  if {$from eq "route"} {
+    write_db $eco_dir/eco.odb
+  }
   return
 }
 
@@ -67,10 +71,10 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -start_incremental
 bar_delay_cells
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 15 -repair_tns 100
+spare_free repair_design -slew_margin 10 -cap_margin 10
+spare_free repair_timing -setup -setup_margin 15 -repair_tns 100
 allow_hold_cells
-repair_timing -hold -hold_margin 10 -setup_margin 15
+spare_free repair_timing -hold -hold_margin 10 -setup_margin 15
 
 set locked {}
 foreach inst [[block] getInsts] {

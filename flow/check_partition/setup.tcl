@@ -15,4 +15,5 @@ set fence_density 0.5
 
 # PLACEMENT
 set placement_density 0.62
+set spare_pitch 20.0
 set scan_edge east

@@ -39,6 +39,7 @@ delete_generated_clock [get_clocks axi_clk]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
   -no_obstruction_aware -repair_clock_nets
 attach_macro_clock_pins $staging_clock_pins BUFx12_ASAP7_75t_L
+spare_hold_flops
 
 # CLOCK PORT
 # One buffer beside the clock pin feeds the tree's root and every partition branch. Fed straight from
@@ -172,11 +173,11 @@ puts "clock: $channel_nets nets between partitions left untouched"
 
 # TIMING REPAIR
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+spare_free repair_timing -setup -repair_tns 100
 report_checks -path_delay min -group_path_count 5 -digits 1 > [report_file $level clock_hold_before_repair.rpt]
 # Scan shift paths into and out of the partitions need more hold buffers than the default share of 20%
 # of the top's cells (RSZ-0060 at 1,676 buffers).
-repair_timing -hold -hold_margin 15 -max_buffer_percent 60
+spare_free repair_timing -hold -hold_margin 15 -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
 save_stage $level clock

@@ -131,7 +131,7 @@ if {$repair_hold || $repair_electrical} {
   }
   if {$repair_hold} {
     allow_hold_cells
-    repair_timing -hold -hold_margin 10
+    spare_free repair_timing -hold -hold_margin 10
   }
 
   # Only new and resized cells move in legalization.

@@ -49,7 +49,7 @@ if {$hold_slack < 5.0} {
   }
   global_route -start_incremental
   allow_hold_cells
-  repair_timing -hold -hold_margin 10
+  spare_free repair_timing -hold -hold_margin 10
 
   set locked {}
   foreach inst [[block] getInsts] {

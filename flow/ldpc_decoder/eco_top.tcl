@@ -31,6 +31,7 @@ foreach partition $partitions {
 }
 read_def build/$level/finish.def
 [ord::get_db_block] setCoreArea [odb::new_Rect {*}$core]
+spare_hold_all
 write_db $out/finish.odb
 write_def $out/finish.def
 file copy -force build/$level/finish.v $out/finish.v

@@ -38,10 +38,10 @@ report_corner_slack $file
 # REPAIR AFTER GLOBAL ROUTE
 global_route -start_incremental
 bar_delay_cells
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100
+spare_free repair_design -slew_margin 10 -cap_margin 10
+spare_free repair_timing -setup -repair_tns 100
 allow_hold_cells
-repair_timing -hold -hold_margin 15
+spare_free repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file $level congestion_repair.rpt]
 estimate_parasitics -global_routing

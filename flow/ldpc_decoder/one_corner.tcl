@@ -38,9 +38,9 @@ report_checks -path_delay max -digits 1 > [report_file $level global_route.$corn
 # one, because the port delays count from a register's clock arrival.
 global_route -start_incremental
 bar_delay_cells
-repair_timing -setup -repair_tns 100
+spare_free repair_timing -setup -repair_tns 100
 allow_hold_cells
-repair_timing -hold -hold_margin 15
+spare_free repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

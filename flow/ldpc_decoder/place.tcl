@@ -26,6 +26,9 @@ global_placement -timing_driven -routability_driven -density $placement_density 
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
 
+# SPARE CELLS
+spare_create $spare_pitch clk scan_en
+
 # SCAN CHAINS
 # The top's flops join each chain at its tail, between the scan output of the last partition on it
 # and the scan output port, so that every partition scan pin keeps the net that the RTL gives it.
@@ -75,7 +78,9 @@ repair_timing -setup -skip_pin_swap
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
-optimize_mirroring
+mirror_cells
+check_placement -verbose
+spare_fix
 foreach net {VDD VSS} {
   check_power_grid -net $net -dont_require_terminals -error_file [report_file $level grid_$net.rpt]
 }

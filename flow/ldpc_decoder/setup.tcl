@@ -33,6 +33,7 @@ set bump_pad 16.0
 # PLACEMENT
 set placement_density 0.55
 set placement_bins 64
+set spare_pitch 20.0
 
 # PARTITION VIEWS
 # Every session of this level reads the timing views of the partitions for its corners. Without them the

@@ -22,7 +22,7 @@ set hold_margin 15
 # Placement repaired with the enable held low, which left its net unbuffered.
 estimate_parasitics -placement
 bar_delay_cells
-repair_design
+spare_free repair_design
 
 # CLOCK TREE
 # Macro clock pins join the register tree after the build. On a macro tree of their own they were
@@ -33,6 +33,7 @@ set macro_clock_pins [detach_macro_clock_pins]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
   -repair_clock_nets
 attach_macro_clock_pins $macro_clock_pins BUFx6f_ASAP7_75t_L
+spare_hold_flops
 
 # CLOCK PIN BUFFER
 # The tree hangs on one buffer beside the clock pin, so the port sees one input and a short wire. With
@@ -72,9 +73,9 @@ detailed_placement
 # Setup keeps a margin over the estimate, and hold repair may not spend it: on the first routed
 # partitions, hold cells on port inputs took up to 62 ps of setup slack that the estimate did not show.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+spare_free repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 allow_hold_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+spare_free repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 save_stage $level clock

@@ -6,32 +6,46 @@ source flow/route_lib.tcl
 # On the first routed symbol partition this read -67.3 ps of setup, +12.4 ps of hold and slews up to
 # 458 ps, against sign-off's -66.9 ps, +12.4 ps and 458 ps. Cells that repair leaves unchanged keep
 # their place and wires; the nets of new, resized and moved cells are routed again.
+# A second round starts from the first round's database and extraction, where the first left the
+# partition below its margins: hold cells placed on estimated wires lost up to 7 ps once routed.
 set view_sdc constraints/$level.view.sdc
-set spef build/$level/route.spef
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set from [lindex {route eco} [expr {$round - 1}]]
+set spef build/$level/$from.spef
 set file [report_file $level eco.rpt]
-exec -ignorestderr env LEVEL=$level STAGE=route SPEF=$spef openroad -no_init -no_splash -exit \
-  -threads $thread_count -log build/$level/logs/eco.route_extract.log flow/partition/extract.tcl > /dev/null
+if {$round == 1} {
+  exec -ignorestderr env LEVEL=$level STAGE=route SPEF=$spef openroad -no_init -no_splash -exit \
+    -threads $thread_count -log build/$level/logs/eco.route_extract.log flow/partition/extract.tcl > /dev/null
+}
 
-load_clocked_stage $level route {slow fast} $view_sdc
+load_clocked_stage $level $from {slow fast} $view_sdc
 set_repair_cells
 set_dont_use {HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-set stream [open $file w]
-puts $stream "routed, extracted"
-close $stream
-report_corner_slack $file
-report_check_types -max_slew -max_capacitance -violators > [report_file $level route.electrical.rpt]
-set stream [open $file a]
-puts $stream "slew and capacitance violators: [regexp -all -line {VIOLATED} [exec cat [report_file $level route.electrical.rpt]]]"
-close $stream
+if {$round == 1} {
+  set stream [open $file w]
+  puts $stream "routed, extracted"
+  close $stream
+  report_corner_slack $file
+} else {
+  set stream [open $file a]
+  puts $stream "second round"
+  close $stream
+}
+report_check_types -max_slew -max_capacitance -violators > [report_file $level $from.electrical.rpt]
+set violators [regexp -all -line {VIOLATED} [exec cat [report_file $level $from.electrical.rpt]]]
+if {$round == 1} {
+  set stream [open $file a]
+  puts $stream "slew and capacitance violators: $violators"
+  close $stream
+}
 
 # The stage repairs only where the routed partition misses its limits, or keeps less than 5 ps of setup
 # or 6 ps of hold: flat timing found hold inside a partition a few ps worse than alone.
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-set violators [regexp -all -line {VIOLATED} [exec cat [report_file $level route.electrical.rpt]]]
 
 # Nets that the detailed router left with a marker are routed again from their global routes, with every
 # net that has a pin or an M1 to M7 guide within 0.5 um of a marker. On three builds of the symbol
@@ -106,10 +120,14 @@ proc nets_near_markers {report margin} {
   return $nets
 }
 
-set marker_nets [routed_marker_nets [report_file $level route_drc.rpt]]
-foreach net [nets_near_markers [report_file $level route_drc.rpt] 0.5] {
-  if {$net ni $marker_nets} {
-    lappend marker_nets $net
+set marker_nets {}
+set drc_report [report_file $level [lindex {route_drc.rpt eco_drc.rpt} [expr {$round - 1}]]]
+if {$round == 1 || [file exists $drc_report]} {
+  set marker_nets [routed_marker_nets $drc_report]
+  foreach net [nets_near_markers $drc_report 0.5] {
+    if {$net ni $marker_nets} {
+      lappend marker_nets $net
+    }
   }
 }
 set stream [open $file a]
@@ -119,8 +137,11 @@ if {$setup_slack >= 5.0 && $hold_slack >= 6.0 && $violators == 0 && [llength $ma
   set stream [open $file a]
   puts $stream "repair: none needed"
   close $stream
-  check_grid_clear_of_macros
-  save_stage $level eco
+  if {$round == 1} {
+    check_grid_clear_of_macros
+    save_stage $level eco
+    file copy -force $spef build/$level/eco.spef
+  }
   puts [exec cat $file]
   return
 }
@@ -131,10 +152,10 @@ foreach inst [[block] getInsts] {
 }
 global_route -start_incremental
 bar_delay_cells
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 15 -repair_tns 100
+spare_free repair_design -slew_margin 10 -cap_margin 10
+spare_free repair_timing -setup -setup_margin 15 -repair_tns 100
 allow_hold_cells
-repair_timing -hold -hold_margin 10 -setup_margin 15
+spare_free repair_timing -hold -hold_margin 10 -setup_margin 15
 
 # Only new and resized cells move in legalization.
 set locked {}
@@ -215,6 +236,18 @@ save_stage $level eco
 # The repaired wires, extracted again
 foreach script {extract eco_check} {
   exec -ignorestderr env LEVEL=$level STAGE=eco SPEF=build/$level/eco.spef openroad -no_init -no_splash -exit \
-    -threads $thread_count -log build/$level/logs/eco.$script.log flow/partition/$script.tcl > /dev/null
+    -threads $thread_count -log build/$level/logs/eco.$script.$round.log flow/partition/$script.tcl > /dev/null
+}
+
+# SECOND ROUND
+set stream [open $file]
+set text [read $stream]
+close $stream
+set setup_slack [lindex [regexp -all -inline -line {^slow max worst_slack_ps (\S+)} $text] end]
+set hold_slack [lindex [regexp -all -inline -line {^fast min worst_slack_ps (\S+)} $text] end]
+set violators [lindex [regexp -all -inline -line {^slew and capacitance violators: (\d+)} $text] end]
+if {$round == 1 && ($setup_slack < 5.0 || $hold_slack < 6.0 || $violators > 0)} {
+  exec -ignorestderr env LEVEL=$level ECO_ROUND=2 openroad -no_init -no_splash -exit \
+    -threads $thread_count -log build/$level/logs/eco.round2.log flow/$level/eco.tcl > /dev/null
 }
 puts [exec cat $file]

@@ -28,10 +28,10 @@ set setup_margin 40
 set hold_margin 15
 global_route -start_incremental
 bar_delay_cells
-repair_design -slew_margin 25 -cap_margin 20
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+spare_free repair_design -slew_margin 25 -cap_margin 20
+spare_free repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 allow_hold_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+spare_free repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file $level congestion_repair.rpt]
 estimate_parasitics -global_routing

@@ -16,6 +16,9 @@ save_stage $level global_place
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
 
+# SPARE CELLS
+spare_create $spare_pitch clk scan_en
+
 # SCAN CHAINS
 set scan_in_ports [lsearch -all -inline $south_order scan_in*]
 set scan_out_ports [lsearch -all -inline $south_order scan_out*]
@@ -27,9 +30,10 @@ check_placed_level
 estimate_parasitics -placement
 repair_design
 detailed_placement
-optimize_mirroring
+mirror_cells
 global_connect
 check_placement -verbose
+spare_fix
 save_stage $level place
 
 # REPORTS AND ABSTRACT

@@ -16,4 +16,5 @@ set fence_density 0.5
 
 # PLACEMENT
 set placement_density 0.6
+set spare_pitch 18.0             ;# at 20 um the grid meets the macro columns, and 10 clusters remain
 set scan_edge south

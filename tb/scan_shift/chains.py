@@ -7,6 +7,7 @@ CHAINS = 8
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|[\[\]:(){},;.=]", re.S)
 
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE_FLOP = re.compile(r"spare_\d+_flop")
 BUFFER = re.compile(r"^(BUF|HB|assign$)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 
@@ -272,6 +273,18 @@ def trace(modules, top, in_port, flop_limit):
             last = path + where
 
 
+# Spare flops are found by name, whatever their master, so that a spare without scan is reported as
+# one that lies on no chain. Each is (instance path, name, master).
+def spare_flops(modules, name, path=""):
+    found = []
+    for master, instance, _ in modules[name].instances:
+        if master in modules:
+            found.extend(spare_flops(modules, master, path + instance + "."))
+        elif SPARE_FLOP.fullmatch(instance.lstrip("\\")):
+            found.append((path, instance, master))
+    return found
+
+
 def count_flops(modules, name):
     total = 0
     for master, _, _ in modules[name].instances:
@@ -309,6 +322,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True, help="folder for the bench's includes")
+    parser.add_argument("--no-spares-expected", action="store_true",
+                        help="pass netlists without spare flops, those of release 1.0")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
@@ -341,6 +356,7 @@ def main():
             print(f"block {name} ({master}) simulated from its own netlist")
 
     flop_total = count_flops(modules, arguments.top)
+    spares = spare_flops(modules, arguments.top)
     results = []
     faults = 0
     for chain in range(CHAINS):
@@ -354,18 +370,40 @@ def main():
         except NetlistError as error:
             print(f"chain {chain}: {error}")
             faults += 1
-            result = {"length": 0, "inversions": 0, "segments": []}
+            result = {"length": 0, "inversions": 0, "segments": [], "flops": []}
         results.append(result)
 
     chained = sum(result["length"] for result in results)
+    spare_paths = {path + name for path, name, _ in spares}
+    chained_spares = set()
     for chain, result in enumerate(results):
+        on_chain = [flop for flop in result["flops"] if flop in spare_paths]
+        chained_spares.update(on_chain)
         if result["length"]:
             parts = ", ".join(f"{path.rstrip('.') or arguments.top} {count}" for path, count in result["segments"])
-            print(f"chain {chain}: {result['length']} flops, {result['inversions']} inversions ({parts})")
+            print(f"chain {chain}: {result['length']} flops, {result['inversions']} inversions, "
+                  f"{len(on_chain)} spare ({parts})")
     print(f"scan flops: {flop_total}, on chains: {chained}")
-    if faults == 0 and chained != flop_total:
+    traced = faults == 0
+    if traced and chained != flop_total:
         print(f"{flop_total - chained} scan flops lie on no chain")
         faults += 1
+
+    # SPARE FLOPS
+    blocks = {}
+    for path, _, _ in spares:
+        block = path.rstrip(".") or arguments.top
+        blocks[block] = blocks.get(block, 0) + 1
+    parts = ", ".join(f"{block} {count}" for block, count in blocks.items())
+    print(f"spare flops: {len(spares)}, on chains: {len(chained_spares)}" + (f" ({parts})" if parts else ""))
+    if not spares and not arguments.no_spares_expected:
+        print(f"no spare flop in {arguments.top} or its blocks")
+        faults += 1
+    if traced:
+        for path, name, master in spares:
+            if path + name not in chained_spares:
+                print(f"spare flop {path + name} ({master}) lies on no chain")
+                faults += 1
 
     resets = {"rst": "1'b0", "rst_n": "1'b1", "axi_rst_n": "1'b1"}
     out = Path(arguments.out)

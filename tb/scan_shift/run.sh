@@ -66,7 +66,7 @@ if [[ $status != 0 ]] || ! grep -q '^SCAN SHIFT PASS' "$work/shift.log" || grep 
   exit 1
 fi
 if [[ $traced == 0 ]]; then
-  echo "SCAN SHIFT FAIL $level: the netlist's chains are broken"
+  echo "SCAN SHIFT FAIL $level: the chain trace failed, see $work/chains.txt"
   exit 1
 fi
 echo "SCAN SHIFT PASS $level"
