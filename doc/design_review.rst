@@ -4,7 +4,8 @@ Cumin-LDPC design review
 The plan was reviewed against the requirements before design work began. Each
 finding below was shown with a concrete failing case, and the fix is part of
 *Cumin-LDPC specification* or *Cumin-LDPC interface*. A second reading of the
-plan later added R12 to R14. The last column names the check, bench run or
+plan later added R12 to R14, and a reading of its section on spare cells and
+metal-only changes after release 1.0 added R15 to R18. The last column names the check, bench run or
 flow run that covers the finding. The sign-off runs of the routed partitions
 covered R9 in part: their power runs give 6.35 mW of macro power for a
 check-node partition against the stated 5.1 mW, and 21.59 mW for the symbol
@@ -139,3 +140,53 @@ crossing check of R14, whose synchronizers sit at the top, are still open.
      - Two ordinary flops behind each synchronizer drive every synchronous
        reset, so both edges of a reset are clocked.
      - Crossing check of sign-off (reset scheme); bench run ``resets``.
+   * - R15
+     - The late change's patch swept every gate left without a load, and
+       every spare has an open output, so the rebuilt ECO partition lost its
+       spare flops, which were left free for the tree builder, and possibly
+       every spare gate.
+     - high
+     - The sweep keeps to the replaced cones and never removes a dont_touch
+       cell. Every spare gate is dont_touch from its creation, every spare
+       flop from the clock tree on, and the ECO's ``[frozen]`` table is
+       generated as in 1.0.
+     - Spare check of every finished database of both designs, the ECO's
+       among them, in ``make targets``, and of the placed check-node
+       partition in CI; ``make spares_test`` sees it fail on a database
+       with one spare removed. ``[frozen]`` placement of the ECO's sign-off.
+   * - R16
+     - Spares of the smallest drive were too slow and too few for the fixes
+       they were meant for. An xp33 NAND2 of the R flavour took about 110 ps
+       at SS behind a 20 um route, and two XOR2 could not make one GF(16)
+       addition.
+     - medium
+     - x1 cells of the L flavour, four XOR2 in each cluster, and a stated
+       cost of about 60 ps for one spare level at SS.
+     - Timed trial on a scratch copy of the 1.1 check-node partition: one
+       spare level put on a path and timed at SS on extracted wires
+       (``make spare_trial``).
+   * - R17
+     - A spare flop with SE and SI tied low and on no chain broke full scan,
+       and stitched in later by metal it added shift paths whose hold at FF
+       no spare cell could repair.
+     - high
+     - The spare flops are stitched into the chains by location with the
+       other flops, SE on ``scan_en``, so their shift hold is repaired with
+       the rest.
+     - Scan shift simulation of every level's final netlist, which counts
+       the spare flops on the chains and fails on one that lies on none
+       (``make scan_spare_test`` sees it fail).
+   * - R18
+     - A metal-only change would be checked against a rebuild of 1.1. A
+       rebuild that differed by one cell, as the top's placement once
+       mirrored one flop the other way, would pass every check while its
+       masks no longer fit the released base.
+     - high
+     - Release 1.1 commits a digest of each level's finished base, and the
+       metal-only change starts only after a rebuild matches it. The
+       mirroring pass that chose differently is replaced by one that takes
+       the cells in name order.
+     - ``make digest_check`` on the release build; ``make digest_test`` sees
+       it fail on a database with one cell moved. ``make place_repeat``
+       runs each level's placement stage twice more and compares the
+       databases.

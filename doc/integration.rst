@@ -41,6 +41,62 @@ netlist and checked with ``make scan_shift``, which simulates the shift
 through every chain of each level in Icarus, the top flat with the partitions'
 own netlists.
 
+Spare cells
+-----------
+
+From release 1.1 every level carries clusters of spare cells for a fix that
+changes only the metal and via layers: 46 in each check-node partition, 26 in
+the symbol partition and 24 in the top's south region. They lie on a grid of
+20 um (18 um in the symbol partition) over the standard-cell rows, clear of
+the macros and the port-register fences, and *Cumin-LDPC specification*
+(section Spare cells) derives the grid and the cost. Every cell of cluster NN
+is named ``spare_NN_KIND``. The hand-off lists each one with its master,
+position and orientation in ``LEVEL.spares.tsv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Cells
+     - Kinds
+     - Connections as built
+   * - NAND2x1, NOR2x1, INVx1 (two each)
+     - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``inv_0``, ``inv_1``
+     - every input on ``spare_NN_low``, output open
+   * - AOI22x1, OAI22x1
+     - ``aoi22``, ``oai22``
+     - every input on ``spare_NN_low``, output open
+   * - XOR2x1 (four)
+     - ``xor2_0`` to ``xor2_3``
+     - both inputs on ``spare_NN_low``, output open
+   * - BUFx2
+     - ``buf``
+     - input on ``spare_NN_low``, output open
+   * - SDFHx1
+     - ``flop``
+     - D on ``spare_NN_low``, CLK on ``clk`` ahead of every clock gate, SE on
+       ``scan_en``, SI and QN on a scan chain
+   * - TIELOx1
+     - ``tie``
+     - drives ``spare_NN_low``
+
+A metal-only change takes spares as follows.
+
+- It starts from the released base. ``make digest_check`` must pass first: it
+  compares every rebuilt level, fill and taps included, with the digests in
+  ``digests/`` and fails on any cell that differs.
+- A gate is taken by moving the inputs that it needs from ``spare_NN_low`` to
+  the logic and connecting its output. Inputs that stay on the tie net remain
+  low, which suits an unused input of a NOR2, an XOR2 or an OR term of an
+  AOI22, and an unused NAND2 or AND input takes a net that is high.
+- A spare flop is taken by moving D from the tie net to the logic and reading
+  QN, which keeps driving the next flop's scan input. SE and CLK stay as they
+  are, so the chain, its length and its inversions do not change.
+- One spare level with its route costs about 60 ps at SS, so a path with less
+  setup slack is not a metal-only fix.
+- Every cell, fill cell and tap keeps its place. The change is signed off flat
+  like the late ECO, with ``[frozen]`` keeping the base layers.
+
 Port timing
 -----------
 

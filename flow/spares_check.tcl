@@ -105,6 +105,18 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# LIST
+if {[info exists ::env(REPORT)]} {
+  set stream [open $::env(REPORT) w]
+  puts $stream "cluster\tcell\tmaster\tx_um\ty_um\torientation"
+  foreach inst [lsort -command compare_names [spare_instances]] {
+    lassign [$inst getLocation] x y
+    puts $stream [format "%s\t%s\t%s\t%.3f\t%.3f\t%s" [lindex [split [$inst getName] _] 1] [$inst getName] \
+      [[$inst getMaster] getName] [microns $x] [microns $y] [$inst getOrient]]
+  }
+  close $stream
+}
+
 # VERDICT
 set summary [format "%d clusters, %d spare cells, farthest cell %s at %.1f um from cluster %s" [llength $plan] \
   $found $farthest_cell [microns $farthest] $farthest_cluster]

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Hand-off views of one design, frozen or eco, in build/handoff/DESIGN: for each level its database,
 # GDS, LEF, Liberty at every corner, netlist, SPEF at every corner, SDC for each mode, the port budgets
-# (partitions) and the pin order, and MANIFEST.txt, a plain list of what is there. Every file comes
+# (partitions), the pin order and the spare cells, and MANIFEST.txt, a plain list of what is there. Every file comes
 # from the finished levels and their sign-off runs, which must exist; a missing one stops the build.
 set -euo pipefail
 design=$1
@@ -63,6 +63,8 @@ for level in check_partition symbol_partition ldpc_decoder; do
     TASK=sdc MODE=$mode session "$level_out/logs/sdc.$mode.log"
   done
   TASK=pins session "$level_out/logs/pins.log"
+  LEVEL=$level REPORT=$level_out/$level.spares.tsv openroad -no_init -no_splash -exit -threads "$threads" \
+    -log "$level_out/logs/spares.log" flow/spares_check.tcl > /dev/null
   if [[ $level != ldpc_decoder ]]; then
     { echo "# Port budgets of $level in func mode: the external delays of every port, counted from the"
       echo "# reference register nearest the partition's mean clock arrival; from $level.func.sdc"
@@ -83,6 +85,7 @@ describe() {
     *.shift.sdc) echo "scan shift constraints, budgets resolved" ;;
     *.budgets.sdc) echo "port budgets of the partition (func)" ;;
     *.pins.tsv) echo "pin order: each port's edge, layer and position" ;;
+    *.spares.tsv) echo "spare cells: each one's cluster, master, position and orientation" ;;
     *.log) echo "log of the session that wrote a view" ;;
     *) echo "" ;;
   esac

@@ -236,7 +236,11 @@ Other targets:
 | `make flat_timing` | flat timing of all levels from their sign-off outputs, with the partitions' port budgets |
 | `make four_state` | four-state reset simulation in Icarus |
 | `make reset_depth`, `make reset_depth_test` | the core_reset run with a full codeword after every reset, in Verilator; and that run seen to fail on a changed RTL copy |
-| `make targets` | utilization, outlines, SLVT share and top channels of the finished levels, and the summed IR drop |
+| `make targets` | utilization, outlines, SLVT share and top channels of the finished levels, the summed IR drop, and the spare cells of every finished database of both designs |
+| `make spares_test` | the spare check seen to fail: the placed check partition with one spare gate removed |
+| `make scan_spare_test` | the scan trace seen to fail on a spare flop taken off its chain |
+| `make digests`, `make digest_check`, `make digest_test` | write the digests of every finished level of both designs to `digests/`, compare a build with them, and see the comparison fail on a database with one cell moved |
+| `make place_repeat` | two more runs of each level's placement stage, compared byte for byte with the build's |
 | `make scan_shift` | scan shift simulation of every chain in each level's final netlist, in Icarus |
 | `make channels_test` | the channel target seen to fail: the top with the symbol partition moved 2.016 um |
 | `make check_partition_eco`, `make check_partition_eco-signoff` | the late ECO on the frozen check-node partition, and its sign-off |
