@@ -103,8 +103,8 @@ PREVIOUS_route := global_route.odb
 PREVIOUS_eco := route.odb
 PREVIOUS_finish := eco.odb
 
-# Scripts that a stage starts in sessions of their own
-SESSIONS_eco := flow/partition/extract.tcl flow/partition/eco_check.tcl
+# Scripts that a stage starts in sessions of their own, or sources
+SESSIONS_eco := flow/partition/extract.tcl flow/partition/eco_check.tcl flow/fence.tcl
 SESSIONS_finish := flow/partition/view.tcl
 SESSIONS_ldpc_decoder_global_route := flow/ldpc_decoder/one_corner.tcl
 SESSIONS_ldpc_decoder_eco := flow/partition/extract.tcl flow/ldpc_decoder/eco_budgets.tcl flow/ldpc_decoder/budgets.tcl
@@ -142,6 +142,12 @@ build/$(1)/$(1)_slow.latency build/$(1)/$(1)_fast.latency &: build/stamps/$(1)-l
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_latency,$(partition))))
 
+# A partition's ECO stage asks for a second round on its own routed database by leaving eco.round2.
+eco_second_round = if [ -f build/$(1)/eco.round2 ]; then \
+		$(TIMED) $(1)-eco.round2 env LEVEL=$(1) ECO_ROUND=2 openroad -no_init -no_splash -exit -threads $(NUM_THREADS) \
+			-log build/$(1)/logs/eco.round2.log flow/$(1)/eco.tcl; \
+	fi
+
 define level_stage
 $(1)-$(2): build/$(1)/$(2).odb
 
@@ -152,6 +158,7 @@ build/$(1)/$(2).odb: build/stamps/$(1)-$(2)
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	$(TIMED) $(1)-$(2) env LEVEL=$(1) NUM_THREADS=$(NUM_THREADS) openroad -no_init -no_splash -exit \
 		-threads $(NUM_THREADS) -log build/$(1)/logs/$(2).log flow/$(1)/$(2).tcl
+	$(if $(and $(filter eco,$(2)),$(filter $(PARTITIONS),$(1))),$(call eco_second_round,$(1)))
 
 # Timing of the stage, one corner a session
 $(1)-$(2)-timing: build/$(1)/$(2).odb
@@ -229,7 +236,7 @@ ECO_IN_ROOT = cd $(ECO_OUT)/root && env LEVEL=check_partition
 $(ECO_OUT)/finish.odb: $(ECO_FROZEN_DIR)/finish.odb $(ECO_FROZEN_DIR)/synth.v $(ECO_OUT)/synth.v \
 		flow/eco_patch.py flow/eco_except.py $(wildcard flow/check_partition/late_eco*.tcl) flow/partition/extract.tcl \
 		flow/partition/eco_check.tcl flow/partition/finish.tcl flow/partition/view.tcl flow/check_partition/finish.tcl \
-		flow/lib.tcl flow/spares.tcl flow/route_lib.tcl constraints/check_partition.func.sdc constraints/check_partition.view.sdc $(VIEWS)
+		flow/lib.tcl flow/spares.tcl flow/route_lib.tcl flow/fence.tcl constraints/check_partition.func.sdc constraints/check_partition.view.sdc $(VIEWS)
 	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
 	rm -f $(ECO_OUT)/repaired.odb $@
 	python3 flow/eco_patch.py --frozen $(ECO_FROZEN_DIR)/synth.v --changed $(ECO_OUT)/synth.v \

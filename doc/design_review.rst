@@ -5,13 +5,13 @@ The plan was reviewed against the requirements before design work began. Each
 finding below was shown with a concrete failing case, and the fix is part of
 *Cumin-LDPC specification* or *Cumin-LDPC interface*. A second reading of the
 plan later added R12 to R14, and a reading of its section on spare cells and
-metal-only changes after release 1.0 added R15 to R18. The last column names the check, bench run or
-flow run that covers the finding. The sign-off runs of the routed partitions
-covered R9 in part: their power runs give 6.35 mW of macro power for a
-check-node partition against the stated 5.1 mW, and 21.59 mW for the symbol
-partition against 19.2 mW. The excess is not traced yet, and the top's 7.5 mW
-of staging macros wait for its run. The ECO's flat sign-off of R11 and the
-crossing check of R14, whose synchronizers sit at the top, are still open.
+metal-only changes after release 1.0 added R15 to R18. The last column names
+the check, bench run or flow run that covers the finding. The partitions'
+power runs give 6.35 mW of macro power for a check-node partition against the
+stated 5.1 mW (R9), and 21.52 mW for the symbol partition against 19.2 mW. The
+excess is the macros' Liberty leakage and the switching of their output nets
+(*Cumin-LDPC integration notes*, section Power). The flat sign-off of the ECO
+design (R11) and the top's crossing check (R14) passed in the release 1.0 run.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,6 @@
 source flow/lib.tcl
 source flow/route_lib.tcl
+source flow/fence.tcl
 source flow/check_partition/setup.tcl
 
 # TIMING ON EXTRACTED WIRES
@@ -76,6 +77,7 @@ spare_free repair_timing -setup -setup_margin 15 -repair_tns 100
 allow_hold_cells
 spare_free repair_timing -hold -hold_margin 10 -setup_margin 15
 
+set fenced [fence_new_cells $cells]
 set locked {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
@@ -121,6 +123,6 @@ foreach net [dict values $changed] {
 }
 global_route -end_incremental -congestion_report_file $eco_dir/reports/congestion_repair.rpt
 set stream [open $file a]
-puts $stream "repair: [expr {[llength [[block] getInsts]] - [dict size $cells]}] cells added, $resized resized in place, $moved_own of the patch's cells moved in legalization, [dict size $changed] nets routed again"
+puts $stream "repair: [expr {[llength [[block] getInsts]] - [dict size $cells]}] cells added ($fenced in a fence), $resized resized in place, $moved_own of the patch's cells moved in legalization, [dict size $changed] nets routed again"
 close $stream
 write_db $eco_dir/repaired.odb

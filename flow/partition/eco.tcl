@@ -1,5 +1,6 @@
 source flow/lib.tcl
 source flow/route_lib.tcl
+source flow/fence.tcl
 
 # TIMING REPAIR ON THE ROUTED PARTITION
 # The routed wires are extracted with the kit's rules, and repair sees those parasitics at both corners.
@@ -13,6 +14,7 @@ set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set from [lindex {route eco} [expr {$round - 1}]]
 set spef build/$level/$from.spef
 set file [report_file $level eco.rpt]
+file delete build/$level/eco.round2
 if {$round == 1} {
   exec -ignorestderr env LEVEL=$level STAGE=route SPEF=$spef openroad -no_init -no_splash -exit \
     -threads $thread_count -log build/$level/logs/eco.route_extract.log flow/partition/extract.tcl > /dev/null
@@ -157,6 +159,8 @@ spare_free repair_timing -setup -setup_margin 15 -repair_tns 100
 allow_hold_cells
 spare_free repair_timing -hold -hold_margin 10 -setup_margin 15
 
+set fenced [fence_new_cells $cells]
+
 # Only new and resized cells move in legalization.
 set locked {}
 foreach inst [[block] getInsts] {
@@ -196,7 +200,7 @@ foreach net [dict values $changed] {
 }
 global_route -end_incremental -congestion_report_file [report_file $level congestion_eco.rpt]
 set stream [open $file a]
-puts $stream "repair: [expr {[llength [[block] getInsts]] - [dict size $cells]}] cells added, [dict size $changed] nets routed again"
+puts $stream "repair: [expr {[llength [[block] getInsts]] - [dict size $cells]}] cells added ($fenced in a fence), [dict size $changed] nets routed again"
 close $stream
 if {[dict size $changed] > 0} {
   set_thread_count $route_thread_count
@@ -243,11 +247,13 @@ foreach script {extract eco_check} {
 set stream [open $file]
 set text [read $stream]
 close $stream
+# The Makefile starts the second round in a session of its own when this file exists: started from
+# this session, which still holds the first round's router, it ran out of memory.
 set setup_slack [lindex [regexp -all -inline -line {^slow max worst_slack_ps (\S+)} $text] end]
 set hold_slack [lindex [regexp -all -inline -line {^fast min worst_slack_ps (\S+)} $text] end]
 set violators [lindex [regexp -all -inline -line {^slew and capacitance violators: (\d+)} $text] end]
 if {$round == 1 && ($setup_slack < 5.0 || $hold_slack < 6.0 || $violators > 0)} {
-  exec -ignorestderr env LEVEL=$level ECO_ROUND=2 openroad -no_init -no_splash -exit \
-    -threads $thread_count -log build/$level/logs/eco.round2.log flow/$level/eco.tcl > /dev/null
+  set stream [open build/$level/eco.round2 w]
+  close $stream
 }
 puts [exec cat $file]
