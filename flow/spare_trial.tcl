@@ -167,8 +167,10 @@ if {$step eq "edit"} {
   }
   lassign [pin_center $driver_term] driver_x driver_y
   lassign [pin_center [$xor findITerm A]] gate_x gate_y
+  set written [clock format [file mtime $source_dir/finish.odb] -format "%Y-%m-%d %H:%M UTC" -gmt 1]
   set stream [open $selection_file w]
-  puts $stream [list source $source_dir endpoint $endpoint_name driver $driver xor [$xor getName] data_net [$data_net getName] \
+  puts $stream [list source $source_dir written $written \
+    endpoint $endpoint_name driver $driver xor [$xor getName] data_net [$data_net getName] \
     tie_net [$tie_net getName] output_net [$xor getName]_output \
     distance [microns $distance] driver_distance [microns [expr {abs($gate_x - $driver_x) + abs($gate_y - $driver_y)}]] \
     registers $registers tried [llength $tried] within [llength $within] gates [llength $gates] used $used \
@@ -307,7 +309,7 @@ if {$step eq "time"} {
   puts $stream $summary
   puts $stream ""
   puts $stream "slow corner (SS, 0.63 V, 100 C), constraints/$level.func.sdc, extracted wires"
-  puts $stream "before: [dict get $selection source]/finish.odb with eco.spef"
+  puts $stream "before: [dict get $selection source]/finish.odb of [dict get $selection written], with eco.spef"
   puts $stream "after:  $trial_dir/trial.odb with trial.spef"
   puts $stream ""
   puts $stream "endpoint   $endpoint"
@@ -316,9 +318,9 @@ if {$step eq "time"} {
   puts $stream "spare      $xor, A on the data net, B on [dict get $selection tie_net], Y on [dict get $selection output_net]"
   puts $stream [format "distance   %.2f um from the D pin and %.2f um from the driver to the gate's A pin, along the wires" \
     [dict get $selection distance] [dict get $selection driver_distance]]
-  puts $stream [format "search     %d register inputs, %d with %.0f ps of slack or more, %d of them within %.1f um of one of %d free XOR2s" \
-    [dict get $selection registers] [dict get $selection tried] $slack_floor [dict get $selection within] $spare_pitch \
-    [dict get $selection gates]]
+  puts $stream [format "search     %d free XOR2s; %d register inputs, %d with %.0f ps of slack or more, %d of these within %.1f um" \
+    [dict get $selection gates] [dict get $selection registers] [dict get $selection tried] $slack_floor \
+    [dict get $selection within] $spare_pitch]
   puts $stream ""
   table_row $stream figure before after change
   table_row $stream "arrival at D (ps)" [format %.1f [dict get $selection arrival]] [format %.1f $arrival] \

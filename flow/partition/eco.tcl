@@ -157,7 +157,9 @@ bar_delay_cells
 spare_free repair_design -slew_margin 10 -cap_margin 10
 spare_free repair_timing -setup -setup_margin 15 -repair_tns 100
 allow_hold_cells
-spare_free repair_timing -hold -hold_margin 10 -setup_margin 15
+# Hold cells timed on estimated wires lost 2 to 5 ps once routed: with a margin of 10 ps the check
+# partition's rounds ended at +5.7 and +7.5 ps, so the margin is 15 ps and a second round is the fallback.
+spare_free repair_timing -hold -hold_margin 15 -setup_margin 15
 
 set fenced [fence_new_cells $cells]
 

@@ -1,0 +1,113 @@
+Release 1.1: spare cells, a repeatable placement and a digest of the base
+=========================================================================
+
+Release 1.1 adds spare cells at every level (*Cumin-LDPC specification*,
+section Spare cells), with the RTL and the synthesized netlists of 1.0. This
+record covers the development build that tried the flow changes before the
+release run.
+
+Why the top's placement once mirrored one flop the other way
+------------------------------------------------------------
+
+The placement stage's last pass, ``optimize_mirroring``, flips a cell about
+its vertical axis where that shortens the half perimeter of its nets. We read
+its source (OpenROAD's ``dpl/src/OptMirror.cpp`` and ``OptMirror.h``). It
+keeps the net boxes in a ``std::unordered_map`` keyed by the nets' addresses,
+builds its list of nets by walking that map, and sorts the list by half
+perimeter alone with ``std::ranges::sort``, which is not stable. Nets of
+equal length therefore come in an order that follows their heap addresses,
+which differ from run to run, and the cells on them become candidates in
+that order. The pass is greedy, so one candidate's flip changes the boxes
+that the next one is judged on. That explains the one flop
+(``u_llr_staging.bank_write_data[154]``) that the first release run's top
+mirrored differently, 2,913 cells against 2,912.
+
+The stages now run ``mirror_cells`` (``flow/lib.tcl``) in its place. It takes
+the movable cells in name order, flips each one, and keeps the flip only where
+the half perimeter of its nets of up to 100 pins gets strictly shorter. On the
+development build it mirrored 19,770 of 67,218 cells of the check-node
+partition (half perimeter -1.41%) and 8,971 of 24,621 of the symbol partition
+(-0.67%), where the tool's pass had shortened the top's by 0.8% in 1.0.
+
+``flow/place_repeat.sh`` runs a level's placement stage again in a scratch
+root on the build's floorplan and compares the database byte for byte. Two
+more runs of each partition's stage gave the build's database, so three runs
+of each gave the same database:
+
+================  ======================================  ========
+Level             place.odb (sha256, first 20 digits)     Runs
+================  ======================================  ========
+symbol_partition  da9f201de91fdd3067e6                    3 of 3
+check_partition   1fa2e9b2dc9e32023a77                    3 of 3
+================  ======================================  ========
+
+Spare cells on the development build
+------------------------------------
+
+The build started from 1.0's synthesized netlists (unchanged, so synthesis
+was not run again) at a71ff0a, from the floorplan on, with ``make -k -j4
+signoff``.
+
+====================  ========  ===========  =========================
+Level                 Clusters  Spare cells  Scan flops a chain
+====================  ========  ===========  =========================
+check_partition       46        690          1,103 (8,778 + 46)
+symbol_partition      26        390          377 to 378 (2,995 + 26)
+====================  ========  ===========  =========================
+
+At the clock stage every spare flop of the check-node partition was on a
+leaf of the register tree (``clknet_leaf_*_clk_regs``), dont_touch, with its
+SE on the buffered scan enable and, for some, a hold cell on its scan input
+(``net6259``), which repair could insert because the flops are free while a
+repair command runs. The early sign-off run on the placed check-node
+partition passed (5 checks) with 36,756 timed endpoints, 92 more than 1.0's.
+
+Two faults in the ECO stage
+---------------------------
+
+The first build stopped the check-node partition's ECO stage. Its first
+round ended at +37.8 ps of setup and +5.7 ps of hold, below the stage's 6 ps,
+and the second round, started from inside the first round's session, was
+killed (``child killed: kill signal``): the first session still held 21 GB of
+its router, the symbol partition's ECO route 13 GB, and the second round's
+router needs about 20 GB. The Makefile now starts the second round in a
+session of its own when the first leaves ``eco.round2``.
+
+The symbol partition's ECO route on that build kept 181 markers through 64
+passes and through a second route of the 4,685 nets within 1 um of them
+(84 shorts, 49 metal spacing and 42 end-of-line keep-out, most on M3 at the
+west die edge). A repeat of the repair showed the cause: hold repair put
+``hold13940`` (HB1xp67) on the west input port ``west_north_wr_data[5]``
+ahead of its port buffer, in the port-register fence, and legalization,
+which keeps every cell outside an exclusive fence unless it belongs to it,
+moved the new cell out; its nets were then routed along the die edge through
+the port pins. In 1.0 the symbol partition's ECO repaired no hold on a port
+path. A repair cell whose neighbours all lie in one fence now joins that
+fence (``flow/fence.tcl``); on the same repair ``hold13940`` and
+``hold13941`` joined ``west_edge``. The build was restarted at 91083c7 from
+the partitions' ECO stages.
+
+The check-node partition after the restart
+------------------------------------------
+
+The first ECO round repaired hold (11 cells) from +3.6 ps at FF to +5.7 ps on
+the extracted wires, below the stage's 6 ps, and the second round, in a
+session of its own, repaired it to +7.5 ps (5 cells), with setup at +37.8 ps
+at SS and no router marker. Each round took about 42 minutes, most of it in
+the detailed route's passes over the whole partition. Hold cells timed on
+estimated wires had lost 2 to 5 ps once routed, so the ECO stage's hold
+margin is now 15 ps, and the second round stays as the fallback.
+
+Checks on the finished check-node partition (development build):
+
+- ``flow/spares_check.tcl``: PASS, 46 clusters and 690 spare cells in place;
+  the farthest cell (``hold6330``) lies 21.6 um from its nearest cluster.
+- ``make scan_shift SCAN_LEVELS=check_partition``: PASS, 8 chains of 1,103
+  flops, 8,824 in all; 46 spare flops, all on chains (4 to 10 a chain).
+- ``make scan_spare_test``: the trace failed the netlist with
+  ``spare_00_flop`` taken off its chain, as it must.
+- ``make spares_test``: the spare check failed the placed database without
+  ``spare_00_xor2_1``, as it must. Removing a spare needs its dont_touch and
+  its tie net's released first (ODB-0362, ODB-0372).
+- ``make digest_test``: the digest comparison failed on ``_060352_`` moved one
+  site, naming its master, as it must.

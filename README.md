@@ -17,6 +17,26 @@ partitions (blue), the staging RAMs (orange), the top's cells and its own
 signal wires by layer, without the M5 to M9 supply mesh that covers the GDS.
 The other two are the partitions' routing layers from their GDS.
 
+**Release 1.1, in progress (`runs/spares.rst`).** Release 1.0 (73aa02d)
+stays as released and is still built by `make -k -j4 signoff` from a clean
+checkout of that commit. Release 1.1 adds spare cells at every level with the
+RTL and the synthesized netlists unchanged: clusters of fourteen x1 L cells
+and a tie cell on a 20 um grid (18 um in the symbol partition), 46 in each
+check-node partition, 26 in the symbol partition and 24 at the top, made
+after global placement, fixed, dont_touch, with every spare flop clocked from
+`clk` and on a scan chain (*Cumin-LDPC specification*, section Spare cells;
+`doc/integration.rst` for how a metal-only change takes them). The cause of
+the top's one different mirroring choice was found in the tool's source (its
+pass orders nets by their addresses), and the flow's own pass takes the cells
+by name instead; three runs of each partition's placement stage gave the same
+database. `make digests` and `make digest_check` write and check a digest of
+every finished level; the digests of 1.1 are not written yet. The partition
+ECO stage and the late ECO's chain take a second repair round, and the
+release schedule runs the frozen design's sign-off at a lower priority beside
+the late ECO's chain. The development build of this session is described in
+`runs/spares.rst`; no 1.1 level is signed off yet, and the symbol partition's
+ECO route is open (175 router markers on the development build).
+
 **State (fifth build, `runs/fifth_build.rst`).** The partitions (scripts of
 6c36ab9: their finish stage redone, timing views now on the extracted wires)
 each end **SIGNOFF PASS**. The top was rebuilt on those views and balanced on
