@@ -147,6 +147,13 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-25  73aa02d  partitions        release                                        3 of 3 SIGNOFF PASS with --release
 12-25  31fa7a9  ldpc_decoder      release     +42.2  0     +12.6  0         0    SIGNOFF PASS with --release, 108 min
 12-25  31fa7a9  ldpc_decoder_eco  release     +42.2  0     +12.6  0         0    SIGNOFF PASS with --release, 109 min
+12-25  a71ff0a  check_partition   place                                          1.1 dev: 46 spare clusters, 3 of 3 runs equal
+12-25  a71ff0a  symbol_partition  place                                          1.1 dev: 26 spare clusters, 3 of 3 runs equal
+12-25  a71ff0a  check_partition   ECO                                            stopped: 2nd round killed for memory
+12-25  91083c7  check_partition   ECO         +37.8  0     +7.5             0    1.1 dev: two rounds, 16 cells
+12-25  91083c7  check_partition   sign-off    +31.2  0     +7.5   0         0    1.1 dev: SIGNOFF PASS, 75,972 cells
+12-25  91083c7  symbol_partition  ECO         +19.5  0     +5.7             175  1.1 dev: 175 markers left, open
+12-25  91083c7  check_partition   late ECO                                       full route killed for memory, restarted
 =====  =======  ================  ==========  =====  ====  =====  ========  ===  ==================================
 
 Records: ``synthesis.rst`` (cell counts and the list depth), ``placement.rst``
@@ -166,8 +173,9 @@ partitions' second build and the ECO stage), ``partition_third_build.rst``
 open sign-off items closed), ``late_eco.rst`` (the pair offset ECO on the
 check partition), ``fifth_build.rst`` (views on the extracted wires, the top
 balanced on measured latency, the partitions' output budgets held at the top,
-flat timing passed) and ``release.rst`` (``make signoff`` from a clean
-checkout). Pictures of
+flat timing passed), ``release.rst`` (``make signoff`` from a clean
+checkout) and ``spares.rst`` (the spare cells of release 1.1 and its
+development build). Pictures of
 the placed levels: ``check_partition_place.png``, ``symbol_partition_place.png``
 and ``ldpc_decoder_place.png``; of the finished levels of the fourth build,
 from their GDS: ``check_partition_route.png``, ``symbol_partition_route.png``

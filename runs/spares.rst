@@ -111,3 +111,62 @@ Checks on the finished check-node partition (development build):
   its tie net's released first (ODB-0362, ODB-0372).
 - ``make digest_test``: the digest comparison failed on ``_060352_`` moved one
   site, naming its master, as it must.
+
+The register arrival is the mean clock arrival at the registers for a sharp
+edge at the clock pin, from the partition's latency table. Its sign-off
+(``make check_partition-signoff``, 7 workers at the lower
+priority, 39.5 minutes) ends **SIGNOFF PASS** with every check run, DRC and
+LVS among them. What the spares cost against release 1.0 (1.0 from
+``runs/figures_1.0.csv``; 1.1 from this run's report and reports of the
+flow):
+
+==============================  ==========  ===================
+Figure                          1.0         1.1 (development)
+==============================  ==========  ===================
+Synthesized cells               67,354      67,354
+Placed cells, finished          75,381      75,972
+Utilization after placement     54.0%       54.5%
+Utilization, finished           58.26%      58.69%
+Cell area                       9,755 um2   9,837 um2
+Power (TT, ``power_mw``)        36.04 mW    36.04 mW
+Clock power                     9.02 mW     8.97 mW
+Static IR drop                  0.697%      0.692%
+Clock skew                      41.3 ps     38.2 ps
+Register arrival at SS          273.8 ps    273.2 ps
+Register arrival at FF          172.3 ps    171.9 ps
+Setup at SS                     +40.1 ps    +31.2 ps
+Hold at FF                      +3.1 ps     +7.5 ps
+==============================  ==========  ===================
+
+The partition holds 591 more cells, 690 spares less the hold and repair
+cells that the changed placement no longer needed. Power, drop, skew and the
+register arrival that the top balances against are within 1% or 3 ps of
+1.0's. Setup at SS is 8.9 ps lower, above the 5 ps that the ECO stage keeps.
+
+The symbol partition's ECO stage
+--------------------------------
+
+The symbol partition's routed database read +19.5 ps of setup, +5.7 ps of
+hold and one slew pin 0.5 ps over its 320 ps limit (``_25429_/B``). Its ECO
+repair added 8 cells: four long-wire buffers and one load-splitting buffer
+from ``repair_design`` in the lane channels (``wire13934`` to ``wire13937``,
+``load_slew13938``), and three hold cells on port inputs, two of which joined
+the west fence. The ECO route again ended with 175 markers (95 shorts, 43
+metal spacing, 30 end-of-line keep-out, mostly on M3 and M4), on the new
+buffers' nets in the channels, next to the macros' M4 supply bars, and on the
+port hold cells' nets at the die edge. Routing the 4,719 nets within 1 um of
+the markers, and then the 8,044 within 2 um, left all 175. In 1.0 the same
+stage added ten such cells in the same channels (one BUFx16f at almost the
+same place) and routed them with no marker, so the cause is not yet known.
+The symbol partition is therefore not signed off on this build, and its ECO
+stage is the first item of the next build.
+
+The late ECO's chain
+--------------------
+
+The chain started on the finished check-node partition at 19:55. Its sweep
+removed 3,469 cells, 1.0's 3,467 and two repair buffers of the replaced
+cones, and no spare. Its full route was killed for memory at 20:18 (exit
+137, 20.8 GB), while the symbol partition's ECO route held 13 GB and the
+check-node partition's sign-off ran beside it, and the chain was started
+again at 20:38 once that sign-off had ended.

@@ -33,9 +33,16 @@ database. `make digests` and `make digest_check` write and check a digest of
 every finished level; the digests of 1.1 are not written yet. The partition
 ECO stage and the late ECO's chain take a second repair round, and the
 release schedule runs the frozen design's sign-off at a lower priority beside
-the late ECO's chain. The development build of this session is described in
-`runs/spares.rst`; no 1.1 level is signed off yet, and the symbol partition's
-ECO route is open (175 router markers on the development build).
+the late ECO's chain. On the development build (`runs/spares.rst`,
+91083c7) the check-node partition with its spares ends **SIGNOFF PASS**
+(setup +31.2 ps, hold +7.5 ps at FF after two ECO rounds, 75,972 cells, IR
+0.692%, power and register arrival within 1% of 1.0's), and the spare, scan
+and digest checks each failed their bad input as they must. Open: the symbol
+partition's ECO route left 175 router markers, whose cause is not known yet;
+the top, the late ECO's chain and the release run of 1.1 have not been
+through; the 6-hour schedule is not yet shown; the spare-level trial at SS
+(R16, `make spare_trial`) has not run. Release 1.0 remains the signed-off
+release.
 
 **State (fifth build, `runs/fifth_build.rst`).** The partitions (scripts of
 6c36ab9: their finish stage redone, timing views now on the extracted wires)
