@@ -536,3 +536,4 @@ clean:
 
 include flow/digest.mk
 include tb/scan_shift/spare_test.mk
+include flow/spare_trial.mk
