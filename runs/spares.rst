@@ -158,8 +158,14 @@ port hold cells' nets at the die edge. Routing the 4,719 nets within 1 um of
 the markers, and then the 8,044 within 2 um, left all 175. In 1.0 the same
 stage added ten such cells in the same channels (one BUFx16f at almost the
 same place) and routed them with no marker, so the cause is not yet known.
-The symbol partition is therefore not signed off on this build, and its ECO
-stage is the first item of the next build.
+The stage ended after 2 h 37 min with those 175 markers, +21.2 ps of setup
+and +9.0 ps of hold on its extracted wires and no slew pin. Its route also
+stopped once with DRT-1231 (a pin without an access point) and was run again
+with the cell's five nets unrouted, a lead to follow, since the placement
+stage's new mirroring pass, unlike the tool's, does not check that a flipped
+cell's pins stay clear of supply metal. The symbol partition is therefore not
+signed off on this build, and its ECO stage is the first item of the next
+build.
 
 The late ECO's chain
 --------------------
