@@ -159,7 +159,11 @@ spare_free repair_timing -setup -setup_margin 15 -repair_tns 100
 allow_hold_cells
 # Hold cells timed on estimated wires lost 2 to 5 ps once routed: with a margin of 10 ps the check
 # partition's rounds ended at +5.7 and +7.5 ps, so the margin is 15 ps and a second round is the fallback.
-spare_free repair_timing -hold -hold_margin 15 -setup_margin 15
+# A level may set its own (eco_hold_margin).
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 15
+}
+spare_free repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 15
 
 set fenced [fence_new_cells $cells]
 
@@ -204,6 +208,26 @@ global_route -end_incremental -congestion_report_file [report_file $level conges
 set stream [open $file a]
 puts $stream "repair: [expr {[llength [[block] getInsts]] - [dict size $cells]}] cells added ($fenced in a fence), [dict size $changed] nets routed again"
 close $stream
+# A level that sets eco_route_all routes every net again from its global route once repair has changed
+# anything, as its route stage does. On the symbol partition with spares, the incremental route of the
+# repaired nets stopped at DRT-1231 on an unchanged flop's scan enable pin in two builds, and then left
+# 175 markers on the new cells' nets through 64 passes and two routes of their neighbours.
+set routed_all 0
+if {[info exists eco_route_all] && $eco_route_all && [dict size $changed] > 0} {
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr routed_all
+    }
+  }
+  set stream [open $file a]
+  puts $stream "every net routed again from its global route: $routed_all nets"
+  close $stream
+}
 if {[dict size $changed] > 0} {
   set_thread_count $route_thread_count
   set retried [detailed_route_retrying 3 -output_drc [report_file $level eco_drc.rpt] -droute_end_iter 64 -verbose 1]
