@@ -154,6 +154,13 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-25  91083c7  check_partition   sign-off    +31.2  0     +7.5   0         0    1.1 dev: SIGNOFF PASS, 75,972 cells
 12-25  91083c7  symbol_partition  ECO         +19.5  0     +5.7             175  1.1 dev: 175 markers left, open
 12-25  91083c7  check_partition   late ECO                                       full route killed for memory, restarted
+12-26  0109c56  both partitions   place                                          1.1 dev, new machine: digests of the 12-25 builds
+12-26  0109c56  check_partition   ECO         +37.0  0     +11.2            0    1.1 dev: one round at 15 ps, 546 cells
+12-26  0109c56  symbol_partition  ECO                                            stopped: 107 hold cells, DRT-1231 in a copy
+12-26  0109c56  symbol_partition  ECO         -58.0  -60   +13.8            0    route-all trial before 9c23496: port wire
+12-26  9c23496  symbol_partition  ECO         +15.2  0     +8.3             0    1.1 dev: one round, 8 cells, 68 min
+12-26  0109c56  check_partition   late ECO                                  0    full route 146 min; chain stopped 05:08
+12-26  9c23496  ldpc_decoder      place                                          1.1 dev: 24 spare clusters, 6,492 cells
 =====  =======  ================  ==========  =====  ====  =====  ========  ===  ==================================
 
 Records: ``synthesis.rst`` (cell counts and the list depth), ``placement.rst``

@@ -176,3 +176,109 @@ cones, and no spare. Its full route was killed for memory at 20:18 (exit
 137, 20.8 GB), while the symbol partition's ECO route held 13 GB and the
 check-node partition's sign-off ran beside it, and the chain was started
 again at 20:38 once that sign-off had ended.
+
+The build of 2026-12-26 on a new machine
+----------------------------------------
+
+The machine was new (15 cores, 47 GB) and ``build/`` empty, so the build
+started from synthesis: ``make -k -j4 signoff NUM_THREADS=4 SIGNOFF_THREADS=7
+SIGNOFF_FLAGS=--record`` from a clean checkout of 0109c56 at 00:20 UTC. Times
+from ``build/times.txt`` (``flow/timed.sh``), in minutes:
+
+================  =====  =========  =====  =====  ============  =====  ===========  ======
+Level             Synth  Floorplan  Place  Clock  Global route  Route  ECO          Finish
+================  =====  =========  =====  =====  ============  =====  ===========  ======
+check_partition   1.8    0.4        11.8   5.4    4.4           51.9   45.7         5.3
+symbol_partition  0.3    0.7        2.1    2.1    3.2           64.5   68.4 (2nd)   2.8
+================  =====  =========  =====  =====  ============  =====  ===========  ======
+
+Both partitions' ``place.odb`` have the sha256 digests of the earlier
+machine's builds (``1fa2e9b2dc9e32023a77`` check, ``da9f201de91fdd3067e6``
+symbol, first 20 digits): with the three runs above, five runs of each
+partition's placement stage on two machines gave the same database.
+
+**Check-node partition.** The ECO stage, now with a 15 ps hold margin, took
+one round: hold repair found 551 endpoints under 15 ps at FF and added 208
+hold buffers (546 cells in all by the stage's count, 23 of them in a fence),
+and the incremental route of 1,086 nets ended with no marker. On its
+extracted wires the partition reads +37.0 ps of setup at SS and +11.2 ps of
+hold at FF (+37.2 and +3.6 ps on the routed database), no slew or
+capacitance pin; finished, 76,502 cells and 58.8% utilization. Its first
+sign-off run was stopped at 03:04 with 3 GB of memory left, beside the late
+ECO's full route (20.7 GB) and the symbol partition's ECO route (13.2 GB),
+and was run again from 05:01 (``make check_partition-signoff``).
+
+**Symbol partition.** With the 15 ps hold margin, the ECO's repair on this
+build added 107 hold cells and five long-wire and load buffers. The build's
+stage was stopped, and a copy of it in a scratch root (the same script and
+routed database) stopped in its incremental route at DRT-1231 on
+``u_load.row_symbols[307]$_DFF_P_/SE``, an unchanged flop in the south fence
+with no new cell beside it, as on the previous build. The stage now routes
+every net again from its global route once repair has changed anything
+(``eco_route_all``, set by the symbol partition), as its route stage does
+from the same guides: 32,071 nets, no marker in 64 passes and no DRT-1231.
+That run read -58.0 ps of setup at SS: hold repair had put two hold cells
+(``hold14044``, ``hold13940``) on the 90 um wire from ``west_north_wr_data[5]``
+(its pin at y = 146.5 um) to its port buffer at y = 55.9 um, and
+``hold13940`` drove 10.6 fF with a 248 ps slew; the next worst path, also
+from an input port, read -2.7 ps and the worst internal one +27.5 ps. The
+symbol partition's ECO now keeps a hold margin of 10 ps
+(``eco_hold_margin``). Its second round was stopped and the stage run again
+at 9c23496: repair added the 8 cells of the previous build (four long-wire
+buffers, one load buffer, three hold cells, two in the west fence), 32,172
+nets were routed from their global routes with no marker, and the stage ends
+in one round at +15.2 ps of setup at SS and +8.3 ps of hold at FF on its
+extracted wires, no slew or capacitance pin (68 minutes).
+
+Why the incremental route failed is not fully known. The DRT-1231 pin lies
+under no new cell, and on the previous build routing the nets within 2 um of
+each marker again left every marker in place, so the markers sat on guides
+that the incremental global route had given the new nets; routed from every
+net's guides, the same repair is clean. The stage took 68 minutes, against
+25 in 1.0's second release run.
+
+**Late ECO chain.** Patched at 02:33 on the finished check-node partition:
+6,083 cells added with 15 registers, 3,469 removed (no spare), largest
+legalization move 9.2 um. Its full route of every net, frozen cells locked,
+took 146 minutes on 4 threads (02:33 to 04:59, against 101 minutes in 1.0)
+and ended with no marker after 17 passes. Three port registers then moved
+into the pin fence and 11 nets were routed again, and the chain was stopped
+at 05:08 in that route, to keep memory for the two partitions' sign-off
+runs: the chain cannot end within this session.
+
+**Symbol partition sign-off.** ``make symbol_partition-signoff`` at 9c23496
+(7 workers, 05:06 to 05:20) ends **SIGNOFF PASS**, 28 checks, DRC and LVS
+among them: setup +9.5 ps at SS, hold +8.9 ps at FF. Its worst setup path is
+the input ``west_north_wr_data[5]`` through its one hold cell and the 90 um
+wire to its port register, which placement put at y = 55.9 um, 90 um south
+of its pin; that margin is the thinnest of the partition, 10.1 ps below
+1.0's. The figures against 1.0 (1.0 from ``runs/figures_1.0.csv``; this
+build from its sign-off report, the placement report and the latency
+tables):
+
+==============================  ==========  ===================
+Figure                          1.0         1.1 (this build)
+==============================  ==========  ===================
+Placed cells, finished          30,549      30,824
+Utilization after placement     50.3%       50.6%
+Utilization, finished           53.74%      54.04%
+Power (TT, ``power_mw``)        41.17 mW    41.27 mW
+Clock power                     4.02 mW     4.10 mW
+Static IR drop                  0.636%      0.526%
+Clock skew                      32.0 ps     35.6 ps
+Register arrival at SS          244.9 ps    239.6 ps
+Register arrival at FF          156.0 ps    152.2 ps
+Setup at SS                     +19.6 ps    +9.5 ps
+Hold at FF                      +10.2 ps    +8.9 ps
+==============================  ==========  ===================
+
+The ``--record`` flag of this run wrote its figures over 1.0's in
+``runs/signoff.csv``; that file keeps 1.0's figures, so the change was not
+kept, and the figures stand here.
+
+**The top's placement.** ``make ldpc_decoder-place`` at 9c23496 on these
+partitions: 24 spare clusters, 6,492 cells, ``mirror_cells`` mirrored 2,701
+of them (half perimeter -0.81%, where the tool's pass gave 0.8% in 1.0).
+``flow/place_repeat.sh ldpc_decoder 2`` then ran the stage twice more on the
+build's floorplan: both runs wrote the build's ``place.odb`` byte for byte,
+so three runs of each level's placement stage give the same database.

@@ -28,21 +28,28 @@ after global placement, fixed, dont_touch, with every spare flop clocked from
 `doc/integration.rst` for how a metal-only change takes them). The cause of
 the top's one different mirroring choice was found in the tool's source (its
 pass orders nets by their addresses), and the flow's own pass takes the cells
-by name instead; three runs of each partition's placement stage gave the same
-database. `make digests` and `make digest_check` write and check a digest of
-every finished level; the digests of 1.1 are not written yet. The partition
-ECO stage and the late ECO's chain take a second repair round, and the
-release schedule runs the frozen design's sign-off at a lower priority beside
-the late ECO's chain. On the development build (`runs/spares.rst`,
-91083c7) the check-node partition with its spares ends **SIGNOFF PASS**
-(setup +31.2 ps, hold +7.5 ps at FF after two ECO rounds, 75,972 cells, IR
-0.692%, power and register arrival within 1% of 1.0's), and the spare, scan
-and digest checks each failed their bad input as they must. Open: the symbol
-partition's ECO route left 175 router markers, whose cause is not known yet;
-the top, the late ECO's chain and the release run of 1.1 have not been
-through; the 6-hour schedule is not yet shown; the spare-level trial at SS
-(R16, `make spare_trial`) has not run. Release 1.0 remains the signed-off
-release.
+by name instead: three runs of each level's placement stage gave the same
+database, the top's among them, and both partitions' databases came out the
+same on two machines. `make digests` and `make digest_check` write and check
+a digest of every finished level; the digests of 1.1 are not written yet. The
+partition ECO stage repairs hold with a 15 ps margin (10 ps in the symbol
+partition) and takes a second round where the first leaves less than its
+margins; the symbol partition's ECO routes every net again from its global
+route, since its incremental route stopped at DRT-1231 and left 175 markers.
+On the 1.1 development build of 2026-12-26 (`runs/spares.rst`) the
+check-node partition's ECO ends in one round at +37.0 ps setup and +11.2 ps
+hold at FF on the flow's extraction (its sign-off is recorded there), and the
+symbol partition with its spares ends **SIGNOFF PASS** at 9c23496 (setup
++9.5 ps, hold +8.9 ps, 30,824 cells, IR 0.526%); on the development build
+of 2026-12-25 the check-node partition had ended **SIGNOFF PASS** (+31.2 ps,
++7.5 ps after two ECO rounds). Open: the top, the late ECO's chain to its
+sign-off (its full route ended with no marker in 146 minutes), both designs'
+flat timing and scan shift, the release run of 1.1 and its `--release` runs,
+the 1.1 digests and `make handoff`; the 6-hour schedule is not shown (the
+late ECO's full route alone took 146 minutes, and two routers beside a
+sign-off run used all but 3 GB of the 47 GB); the spare-level trial at SS
+(R16, `make spare_trial`) is recorded in `runs/spares.rst` if it ended.
+Release 1.0 remains the signed-off release.
 
 **State (fifth build, `runs/fifth_build.rst`).** The partitions (scripts of
 6c36ab9: their finish stage redone, timing views now on the extracted wires)
@@ -223,6 +230,10 @@ SRAM timing and power rest on typical-only views and are estimates.
 | Late ECO: scan | the 15 new registers on the chains | 8 chains pass shift through the ECO netlist, 8,793 flops | 435c6cd, `make check_partition_eco-scan_shift` |
 | Late ECO: the top with the ECO partition | SIGNOFF PASS, the frozen top unchanged | SIGNOFF PASS: setup +42.2 ps, hold +12.6 ps, DRC clean on 256 windows, LVS, [frozen] netlist and placement kept | 21134b7, `signoff run signoff/ldpc_decoder_eco.toml` (`make ldpc_decoder_eco-signoff`) |
 | Late ECO, first release run: the top with the ECO partition | SIGNOFF PASS, the frozen top unchanged | SIGNOFF PASS: setup +51.2 ps, hold +11.1 ps, DRC clean on 256 windows, LVS, IR 1.558%, `[frozen]` netlist, placement, pins, pin order and outline of the rebuilt top with 0 changes | 0e7088b, `make ldpc_decoder_eco-signoff` with `--record`, `runs/release.rst` |
+| Release 1.1 (development): spare cells | clusters on a 20 um grid, about 36, 25 to 30 and 25; each level holds its full set | 46 (check), 26 (symbol, 18 um grid), 24 (top); `flow/spares_check.tcl` passes on the finished partitions and the placed top (farthest cell 21.6, 35.1 and 26.1 um from a cluster) | 9c23496, development build of 2026-12-26, `runs/spares.rst` |
+| Release 1.1 (development): repeatable placement | three runs of each level's placement stage give the same database | 3 of 3 at every level; both partitions' databases also the same on two machines | 9c23496 (top), 0109c56 (partitions), `flow/place_repeat.sh`, `runs/spares.rst` |
+| Release 1.1 (development): symbol partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +9.5 ps (SS), hold +8.9 ps (FF), 30,824 cells, IR 0.526% | 9c23496, `make symbol_partition-signoff`, `runs/spares.rst` |
+| Release 1.1 (development): check-node partition hold at FF | at least +5 ps, setup at SS not below the frozen design's | ECO stage, one round: +11.2 ps hold, +37.0 ps setup on the flow's extraction (0109c56); sign-off on the development build of 2026-12-25: +7.5 ps hold, +31.2 ps setup, under 1.0's +40.1 ps | 0109c56 and 91083c7, `runs/spares.rst` |
 
 ## Documents
 
