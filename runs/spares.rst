@@ -282,3 +282,36 @@ of them (half perimeter -0.81%, where the tool's pass gave 0.8% in 1.0).
 ``flow/place_repeat.sh ldpc_decoder 2`` then ran the stage twice more on the
 build's floorplan: both runs wrote the build's ``place.odb`` byte for byte,
 so three runs of each level's placement stage give the same database.
+
+**Check-node partition sign-off.** ``make check_partition-signoff`` on this
+build (finish stage of 0109c56; 7 workers, 05:01 to 05:33) ends **SIGNOFF
+PASS**, 28 checks, DRC and LVS among them: setup +30.2 ps at SS, hold +11.2
+ps at FF. Hold now keeps more than the +5 ps that the partition needs, in one
+ECO round. Setup is 9.9 ps below 1.0's +40.1 ps. Its worst path runs from the
+input ``post_in_data[171]`` through three hold cells, two of them
+(``hold10005``, ``hold10006``, 108 ps at SS together) added by this ECO's 15
+ps hold repair; the development build of 2026-12-25, repaired at 10 ps, read
++31.2 ps of setup and +7.5 ps of hold, so most of the drop from 1.0 comes
+with the spares' placement, about 1 ps with the larger margin. The
+specification's condition, hold at +5 ps or more unless that costs setup
+below the frozen design's figure, is therefore not met as written: hold is
+met, and setup is below 1.0's, though above every limit.
+
+==============================  ==========  ===================
+Figure                          1.0         1.1 (this build)
+==============================  ==========  ===================
+Placed cells, finished          75,381      76,502
+Utilization after placement     54.0%       54.5%
+Utilization, finished           58.26%      58.85%
+Power (TT, ``power_mw``)        36.04 mW    36.07 mW
+Clock power                     9.02 mW     8.97 mW
+Static IR drop                  0.697%      0.692%
+Clock skew                      41.3 ps     38.3 ps
+Register arrival at SS          273.8 ps    273.2 ps
+Register arrival at FF          172.3 ps    171.8 ps
+Setup at SS                     +40.1 ps    +30.2 ps
+Hold at FF                      +3.1 ps     +11.2 ps
+==============================  ==========  ===================
+
+The run's ``--record`` figures were not kept in ``runs/signoff.csv``, which
+holds 1.0's.

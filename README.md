@@ -37,12 +37,10 @@ partition) and takes a second round where the first leaves less than its
 margins; the symbol partition's ECO routes every net again from its global
 route, since its incremental route stopped at DRT-1231 and left 175 markers.
 On the 1.1 development build of 2026-12-26 (`runs/spares.rst`) the
-check-node partition's ECO ends in one round at +37.0 ps setup and +11.2 ps
-hold at FF on the flow's extraction (its sign-off is recorded there), and the
-symbol partition with its spares ends **SIGNOFF PASS** at 9c23496 (setup
-+9.5 ps, hold +8.9 ps, 30,824 cells, IR 0.526%); on the development build
-of 2026-12-25 the check-node partition had ended **SIGNOFF PASS** (+31.2 ps,
-+7.5 ps after two ECO rounds). Open: the top, the late ECO's chain to its
+check-node partition with its spares ends **SIGNOFF PASS** after one ECO
+round (setup +30.2 ps, hold +11.2 ps at FF, 76,502 cells, IR 0.692%; setup is
+9.9 ps below 1.0's), and the symbol partition ends **SIGNOFF PASS** at
+9c23496 (setup +9.5 ps, hold +8.9 ps, 30,824 cells, IR 0.526%). Open: the top, the late ECO's chain to its
 sign-off (its full route ended with no marker in 146 minutes), both designs'
 flat timing and scan shift, the release run of 1.1 and its `--release` runs,
 the 1.1 digests and `make handoff`; the 6-hour schedule is not shown (the
@@ -233,7 +231,7 @@ SRAM timing and power rest on typical-only views and are estimates.
 | Release 1.1 (development): spare cells | clusters on a 20 um grid, about 36, 25 to 30 and 25; each level holds its full set | 46 (check), 26 (symbol, 18 um grid), 24 (top); `flow/spares_check.tcl` passes on the finished partitions and the placed top (farthest cell 21.6, 35.1 and 26.1 um from a cluster) | 9c23496, development build of 2026-12-26, `runs/spares.rst` |
 | Release 1.1 (development): repeatable placement | three runs of each level's placement stage give the same database | 3 of 3 at every level; both partitions' databases also the same on two machines | 9c23496 (top), 0109c56 (partitions), `flow/place_repeat.sh`, `runs/spares.rst` |
 | Release 1.1 (development): symbol partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +9.5 ps (SS), hold +8.9 ps (FF), 30,824 cells, IR 0.526% | 9c23496, `make symbol_partition-signoff`, `runs/spares.rst` |
-| Release 1.1 (development): check-node partition hold at FF | at least +5 ps, setup at SS not below the frozen design's | ECO stage, one round: +11.2 ps hold, +37.0 ps setup on the flow's extraction (0109c56); sign-off on the development build of 2026-12-25: +7.5 ps hold, +31.2 ps setup, under 1.0's +40.1 ps | 0109c56 and 91083c7, `runs/spares.rst` |
+| Release 1.1 (development): check-node partition hold at FF | at least +5 ps, unless that costs setup at SS below the frozen design's figure | SIGNOFF PASS: hold +11.2 ps (FF), setup +30.2 ps (SS), 76,502 cells, IR 0.692%; setup is 9.9 ps below 1.0's +40.1 ps, so the condition is not met as written (at a 10 ps margin on 2026-12-25: +7.5 and +31.2 ps) | 0109c56, `make check_partition-signoff` on the development build of 2026-12-26, `runs/spares.rst` |
 
 ## Documents
 
