@@ -46,7 +46,8 @@ flat timing and scan shift, the release run of 1.1 and its `--release` runs,
 the 1.1 digests and `make handoff`; the 6-hour schedule is not shown (the
 late ECO's full route alone took 146 minutes, and two routers beside a
 sign-off run used all but 3 GB of the 47 GB); the spare-level trial at SS
-(R16, `make spare_trial`) is recorded in `runs/spares.rst` if it ended.
+(R16, `make spare_trial`) chose its path and rewired a scratch copy, but its
+route did not end within the session, so it has no figure yet.
 Release 1.0 remains the signed-off release.
 
 **State (fifth build, `runs/fifth_build.rst`).** The partitions (scripts of
