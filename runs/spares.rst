@@ -327,3 +327,9 @@ and 17.62 um from the driver ``_062481_/Y`` along the wires, and rewired it
 on a scratch copy. Its detailed route was still in the router's pin access
 at 05:55, 25 minutes in, and ended with the session, so the trial has no
 delay figure yet and R16 stays open.
+
+Pictures of this build: ``symbol_partition_route_1.1.png``, the finished
+symbol partition's routing layers from its GDS (``flow/layout_picture.py``,
+the recipe of ``make symbol_partition-picture``), and
+``ldpc_decoder_place_1.1.png``, the placed top from its placement stage
+(9c23496). The top's later stages were running when the session ended.
