@@ -317,16 +317,19 @@ The run's ``--record`` figures were not kept in ``runs/signoff.csv``, which
 holds 1.0's.
 
 **Spare-level trial (R16).** ``make spare_trial`` ran for the first time on
-this build's finished check-node partition (started 05:21). Its edit step
-passed: of 8,778 register data inputs, 8,612 have 100 ps of setup slack or
-more at SS and 8,511 of these a free spare XOR2 within the 20 um pitch; it
-chose the one whose nearest gate lies farthest,
-``g_unit[1].u_unit.u_output_normalizer.values[21]$_DFF_P_/D`` (266.9 ps of
-slack, arrival 977.8 ps), with ``spare_43_xor2_2`` 19.89 um from the D pin
-and 17.62 um from the driver ``_062481_/Y`` along the wires, and rewired it
-on a scratch copy. Its detailed route was still in the router's pin access
-at 05:55, 25 minutes in, and ended with the session, so the trial has no
-delay figure yet and R16 stays open.
+this build's finished check-node partition (05:21 to 06:06, exit 0). Of 8,778
+register data inputs, 8,612 have 100 ps of setup slack or more at SS and
+8,511 of these a free spare XOR2 within the 20 um pitch; the trial took the
+one whose nearest gate lies farthest,
+``g_unit[1].u_unit.u_output_normalizer.values[21]$_DFF_P_/D``, put
+``spare_43_xor2_2`` (19.89 um from the D pin and 17.62 um from the driver
+along the wires) on its data net in a scratch copy, and routed the three
+nets with no marker. On extracted wires at SS the arrival at D grew by
+**+42.3 ps** (XOR2 42.6 ps, wires 2.3 and 1.3 ps), within the plan's 60 ps;
+the slack fell by 56.4 ps, since the flop's setup time grew with the slower
+edge at D. The report's head is ``spare_trial/trial_1.1_dev.txt``. The trial
+ran once, on one path of this development build; the release run's database
+is not tried yet.
 
 Pictures of this build: ``symbol_partition_route_1.1.png``, the finished
 symbol partition's routing layers from its GDS (``flow/layout_picture.py``,

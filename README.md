@@ -46,8 +46,9 @@ flat timing and scan shift, the release run of 1.1 and its `--release` runs,
 the 1.1 digests and `make handoff`; the 6-hour schedule is not shown (the
 late ECO's full route alone took 146 minutes, and two routers beside a
 sign-off run used all but 3 GB of the 47 GB); the spare-level trial at SS
-(R16, `make spare_trial`) chose its path and rewired a scratch copy, but its
-route did not end within the session, so it has no figure yet.
+(R16, `make spare_trial`) put one spare XOR2 on a real path 19.9 um away on
+this build's check-node partition: +42.3 ps of arrival at SS (slack -56.4 ps
+with the flop's setup time), within the plan's 60 ps.
 Release 1.0 remains the signed-off release.
 
 **State (fifth build, `runs/fifth_build.rst`).** The partitions (scripts of
