@@ -161,6 +161,10 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-26  9c23496  symbol_partition  ECO         +15.2  0     +8.3             0    1.1 dev: one round, 8 cells, 68 min
 12-26  0109c56  check_partition   late ECO                                  0    full route 146 min; chain stopped 05:08
 12-26  9c23496  ldpc_decoder      place                                          1.1 dev: 24 spare clusters, 6,492 cells
+12-26  9c23496  symbol_partition  sign-off    +9.5   0     +8.9   0         0    1.1 dev: SIGNOFF PASS, 30,824 cells
+12-26  0109c56  check_partition   sign-off    +30.2  0     +11.2  0         0    1.1 dev: SIGNOFF PASS, 76,502 cells
+12-26  9c23496  ldpc_decoder      place                                          3 of 3 runs equal (place_repeat)
+12-26  9c23496  check_partition   R16 trial                                 0    spare XOR2 level: +42.3 ps at SS
 =====  =======  ================  ==========  =====  ====  =====  ========  ===  ==================================
 
 Records: ``synthesis.rst`` (cell counts and the list depth), ``placement.rst``
