@@ -14,11 +14,15 @@ Clocks
 and its rising edges fall on rising edges of ``clk``. The AXI port and ``irq``
 are timed on ``axi_clk``. ``axi_phase`` is high in each ``clk`` cycle that ends
 with a rising edge of ``axi_clk``. An AXI master samples and drives on those
-edges. While both resets are asserted, the gate passes every pulse and
-``axi_phase`` is high in every cycle (see Resets).
+edges. While both resets are asserted, the gate passes every pulse from the
+fourth ``clk`` edge after the later assertion, and ``axi_phase`` is high in
+those cycles (see Resets). A reset asserted before the second ``clk`` edge
+after the other's release also makes the gate pass up to three pulses in a
+row, while the AXI domain is still in reset.
 
 In scan shift mode ``scan_en`` is 1, every clock gate passes ``clk`` and
-``clk`` runs at 10 ns.
+``clk`` runs at 10 ns. ``axi_phase`` marks ``axi_clk`` edges in functional
+mode only.
 
 Ports
 -----
@@ -77,7 +81,8 @@ symbol format of the specification. The beat with ``llr_first`` high is beat 0.
   received is taken and dropped. After a core reset the port therefore drops
   beats until one with ``llr_first``.
 - ``llr_ready`` is low while the core is in reset, while the staging buffer
-  holds a complete codeword that is not yet loaded, and during a load.
+  holds a complete codeword that is not yet loaded, and during a load. It is
+  high at every other time.
 - Codewords are decoded and returned in the order they complete on this port.
 
 ``llr_ready`` does not depend on ``llr_valid`` in the same cycle.
@@ -98,13 +103,14 @@ waits with it. The LLR port may still fill the staging buffer.
 Registers
 ---------
 
-The AXI4-Lite slave has an 8-bit byte address and 32-bit registers. Unmapped
-addresses read as 0 and ignore writes. Every response is OKAY. The slave takes
-a write when both the address and the data have arrived, in either order, and
-raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. Reads and
-writes are independent, and a read in the same cycle as a write to the same
-register returns the value from before the write. ``s_axi_wstrb`` selects the
-bytes written.
+The AXI4-Lite slave has an 8-bit byte address and 32-bit registers. Address
+bits 1:0 are ignored. Unmapped addresses read as 0 and ignore writes. Every
+response is OKAY. The slave takes a write when both the address and the data
+have arrived, in either order, and raises ``s_axi_awready`` and
+``s_axi_wready`` together for one cycle. Reads and writes are independent. A
+read returns the register as it stood before the edge at which its address is
+taken, so a read in the same cycle as a write to the same register returns the
+value from before the write. ``s_axi_wstrb`` selects the bytes written.
 
 =======  ===========  ======  ===========  =================================================================
 Offset   Name         Access  Reset        Fields
@@ -118,13 +124,14 @@ Offset   Name         Access  Reset        Fields
 0x18     FAIL_COUNT   RO      0            [15:0] codewords finished without converging, wraps
 =======  ===========  ======  ===========  =================================================================
 
-- CONFIG is copied into the core when a codeword starts to decode, so a write
-  affects the next codeword that starts. A write that lands in the cycle of a
-  start affects the codeword after it.
+- CONFIG is copied into the core in the first cycle of a codeword's load into
+  the posterior memory, so a write affects the next codeword whose load
+  starts. A write that lands in that cycle affects the codeword after it.
 - When the decoder stops on a codeword, the core hands its status to the AXI
-  side once: DONE is set, FAIL is set if it did not converge, LAST_STATUS is
-  loaded and the counters count. When a write clears a bit in the same cycle
-  as the event sets it, the bit stays set.
+  side once, before the codeword's first decision beat is offered: DONE is
+  set, FAIL is set if it did not converge, LAST_STATUS is loaded and the
+  counters count. When a write clears a bit in the same cycle as the event
+  sets it, the bit stays set.
 - ``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set, one
   ``axi_clk`` cycle after the register changes.
 - Fields not listed read as 0.
@@ -145,10 +152,13 @@ Reset                   Minimum length  Effect
 ``axi_rst_n`` alone     8 clk cycles    The registers and the AXI outputs return to their reset values and
                                         a transfer in progress is dropped. A decode in progress finishes
                                         with its own copy of CONFIG. A codeword that ends during the reset
-                                        is not counted.
+                                        is not counted. The registers take their reset values within 6
+                                        ``clk`` cycles of the assertion, and a codeword whose load starts
+                                        earlier copies the CONFIG from before the reset.
 both                    8 clk cycles    Both of the above. ``axi_clk`` runs at the ``clk`` rate while both
                                         are asserted, so the AXI domain is reset, and divides again from
-                                        the fifth ``clk`` edge after either reset is released.
+                                        the fifth ``clk`` edge after the earlier release: it passes the
+                                        first five pulses and leaves out the sixth.
 ======================  ==============  ===============================================================
 
 No port takes a transfer while the logic behind it is in reset: ``llr_ready``
