@@ -188,7 +188,9 @@ the same way by every simulator.
 Case       Codewords  Contents (status line / cfg line)
 =========  =========  ==================================================================================
 smoke      4          3.9 dB, 3 to 8 iterations: 0824/0808, 0a25/0808, 0623/0808, 1028/0808
-workload   16         4.1 dB, every one converged in exactly 3 iterations (0523 or 0623), default CONFIG
+workload   16         4.1 dB, every one converged in the sixth layer, so in 3 iterations that run all six
+                      layers (0623), default CONFIG; the throughput figure and the activity for power
+                      come from its run
 labels     4          3.9 dB, the converged codewords of 24 with the most own-edge pair events:
                       0c26, 0d27, 0a25, 0b26, default CONFIG
 layers     4          noiseless (stop after k = 1, 0221), last change in layer 0 (0422), last change in
@@ -208,7 +210,7 @@ resets     6          4.8 dB, 2 iterations each (0322 or 0422), default CONFIG
 - Six of the eight config codewords decode differently when PAIR_OFFSET is
   applied, so the case detects a design that reads the field.
 - Every converged codeword is the codeword that was sent.
-- The 45 codewords take about 56,000 cycles of RTL simulation at 256 cycles of
+- The 45 codewords take about 57,000 cycles of RTL simulation at 256 cycles of
   load and 136 per layer.
 
 ``python3 -m model.gen_cases --check`` reads the files back, decodes the LLR

@@ -1,7 +1,7 @@
 diff -ruN a/tb/ldpc_decoder_tb.sv b/tb/ldpc_decoder_tb.sv
 --- a/tb/ldpc_decoder_tb.sv
 +++ b/tb/ldpc_decoder_tb.sv
-@@ -811,7 +811,7 @@
+@@ -814,7 +814,7 @@
      check_registers("workload after decoding");
    endtask
  
@@ -10,7 +10,7 @@ diff -ruN a/tb/ldpc_decoder_tb.sv b/tb/ldpc_decoder_tb.sv
    // Each codeword is decoded alone under its own CONFIG, then the registers
    // are checked. With overlap set, a second pass writes each CONFIG while the
    // codeword before it decodes, once that one has been loaded.
-@@ -1509,6 +1509,7 @@
+@@ -1523,6 +1523,7 @@
        "layers":       run_case("layers", 1'b0);
        "limit":        run_case("limit", 1'b0);
        "config":       run_case("config", 1'b1);

@@ -10,7 +10,7 @@
     - R[delta] = max(min(S, Q) - OFFSET, 0);
     - the output hard decision is w = beta XOR ze.
  
-@@ -137,8 +138,7 @@
+@@ -138,8 +139,7 @@
  =======  ============  ==============================================================
  Bits     Name          Use
  =======  ============  ==============================================================
@@ -20,7 +20,7 @@
  [5:3]    OFFSET        subtracted from every check-to-variable cost (step 6)
  [7:6]    CLIP          largest variable-to-check cost: 31, 23, 15 or 11 for 0 to 3
  =======  ============  ==============================================================
-@@ -363,8 +363,10 @@
+@@ -448,8 +448,10 @@
  - Partition ports are registered on both sides. Each side keeps 400 ps of
    the period, so the partition constraints give every port an external delay
    of 600 ps, and the channel wire, skew and uncertainty share the last 200 ps.

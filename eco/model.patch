@@ -22,7 +22,7 @@ diff -ruN -x __pycache__ a/model/decoder.py b/model/decoder.py
 diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -138,13 +138,20 @@
+@@ -139,13 +139,20 @@
          pair_offset = 1 + int(generator.integers(0, 7))
          word = (clip << 6) | (offset << 3) | pair_offset
          chosen += search(source, 1, lambda *arguments: True, 4.6, max_iter=5, config=word)
@@ -49,7 +49,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
      return chosen
  
  
-@@ -160,6 +167,7 @@
+@@ -161,6 +168,7 @@
      "limit": limit,
      "config": config,
      "resets": resets,
@@ -72,7 +72,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
  - The saturation of posterior costs at 63 never acts. A posterior cost is a
    clipped variable-to-check cost (at most 31) plus a check-to-variable cost (at
    most 31), so it stays at or below 62.
-@@ -196,8 +196,11 @@
+@@ -198,8 +198,11 @@
  limit      3          MAX_ITER 2 and 3 without convergence (0402/0208, 0603/0308), MAX_ITER 0 taken as 1
                        (0201/0008)
  config     8          4.6 dB, MAX_ITER 5, OFFSET n and CLIP n mod 4 for n = 0 to 7, PAIR_OFFSET 1 to 7:
@@ -85,7 +85,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
  =========  =========  ==================================================================================
  
  - An own-edge pair event is an edge and deviation for which a pair that uses
-@@ -205,10 +208,11 @@
+@@ -207,10 +210,11 @@
    correct merge result. The labels case holds 30,029 of them, and in its
    codewords every label meets a variable-to-check message with a nonzero hard
    decision and a check-to-variable message with a nonzero hard decision.
@@ -95,8 +95,8 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
 +  (two in their status, four in their decisions) and of every codeword of the
 +  offset case, so a design that leaves the field unread fails both runs.
  - Every converged codeword is the codeword that was sent.
--- The 45 codewords take about 56,000 cycles of RTL simulation at 256 cycles of
-+- The 52 codewords take about 66,000 cycles of RTL simulation at 256 cycles of
+-- The 45 codewords take about 57,000 cycles of RTL simulation at 256 cycles of
++- The 52 codewords take about 67,000 cycles of RTL simulation at 256 cycles of
    load and 136 per layer.
  
  ``python3 -m model.gen_cases --check`` reads the files back, decodes the LLR

@@ -97,7 +97,8 @@ def smoke(source):
 
 
 def workload(source):
-    return search(source, 16, lambda word, entry, result, chosen: entry.converged and entry.iterations == 3, 4.1)
+    """Codewords that run all six layers of three iterations: converged in the sixth layer (k = 5)."""
+    return search(source, 16, lambda word, entry, result, chosen: entry.converged and entry.layers == 6, 4.1)
 
 
 def labels(source):

@@ -776,6 +776,8 @@ module ldpc_decoder_tb;
   endtask
 
   // RUN: WORKLOAD
+  // Codewords that run all six layers of three iterations, sent back to back;
+  // the throughput figure and the activity for power come from this run.
   task automatic run_workload();
     int          first;
     int          count;
@@ -789,8 +791,9 @@ module ldpc_decoder_tb;
     if (settings == 32'hFFFF_FFFF)
       fail("workload codewords need different CONFIG values");
     for (int k = first; k < first + count; k++)
-      if (u_cases.iterations(k) != 3)
-        fail($sformatf("workload codeword %0d takes %0d iterations, not 3", k - first, u_cases.iterations(k)));
+      if (u_cases.iterations(k) != 3 || u_cases.layers(k) != 6)
+        fail($sformatf("workload codeword %0d takes %0d iterations in %0d layers, not 3 in 6",
+                       k - first, u_cases.iterations(k), u_cases.layers(k)));
     power_up();
     if (settings != CONFIG_RESET)
       write_register(CONFIG_ADDRESS, settings);
