@@ -187,6 +187,9 @@ edge, is at most 11.988 um.
 
 Each figure names the commit of the scripts and the run that made it. The runs
 are recorded in `runs/`, and the sign-off figures are in `runs/signoff.csv`.
+Those come from release 1.0's run, whose workload case also held codewords
+that stop after five layers, so its throughput (3,846 Mb/s) and power
+figures rest on that lighter load.
 The second release run (`runs/release.rst`) rebuilt every level from a
 clean checkout of 73aa02d; its frozen-design figures equal the fifth
 build's. The ECO rows name the build that each comes from.
@@ -200,7 +203,7 @@ SRAM timing and power rest on typical-only views and are estimates.
 | Slew and capacitance limits | none over | none over at any level (top: worst slew 266.6 ps at SS, 269.2 ps at FF; its ECO stage found no slew or capacitance miss at FF to repair) | 73aa02d, `signoff run` in the second release run |
 | Partition port budgets, flat with extracted parasitics | held at every partition pin | held at every pin in func and shift at SS and FF (least margin +41.6 ps at SS, +32.5 ps at FF); flat setup +19.6 ps at SS, hold +3.1 ps at FF | 73aa02d, `make flat_timing` on the second release run's sign-off outputs, `runs/release.rst` |
 | Skew at port registers | within 5% of the period or 30 ps of the mean | 8.6 ps (check), 18.3 ps (symbol), 22.3 ps (top) | 73aa02d, `signoff run` in the second release run |
-| Throughput, three-iteration codewords | at least 3,500 Mb/s | 3,846 Mb/s (1,065 cycles a codeword) | e98877d, bench run `workload` |
+| Throughput, three-iteration codewords | at least 3,500 Mb/s | 3,615 Mb/s (1,133 cycles a codeword), on codewords that run all six layers | bcd0055, bench run `workload` of `make bench` |
 | Cycles per iteration | at most 300 | held by an RTL assertion in every bench run | e98877d, `make bench` |
 | Check-node utilization and outline | 54%, 2:1, pin edge long | 54.6% at the floorplan (58.3% finished), 2.001:1, pins east | 6c36ab9, `make targets` |
 | Symbol utilization and outline | 48%, 1:2 | 48.9% at the floorplan (53.7% finished), 1:1.998 | 6c36ab9, `make targets` |
