@@ -1,5 +1,5 @@
 name,figure,value
-check_partition,bench_throughput_mbps,3846
+check_partition,bench_throughput_mbps,3615
 check_partition,cell_area_um2,9755.43
 check_partition,core_area_um2,19153.7
 check_partition,die_area_um2,19793.2
@@ -12,7 +12,7 @@ check_partition,setup_slack_ns,0.040087
 check_partition,synth_cells,67354
 check_partition,timed_endpoints,36664
 check_partition,wire_length_um,407263
-check_partition_eco,bench_throughput_mbps,3846
+check_partition_eco,bench_throughput_mbps,3615
 check_partition_eco,cell_area_um2,10013.1
 check_partition_eco,core_area_um2,19153.7
 check_partition_eco,die_area_um2,19793.2
@@ -25,7 +25,7 @@ check_partition_eco,setup_slack_ns,0.00728
 check_partition_eco,synth_cells,69151
 check_partition_eco,timed_endpoints,36724
 check_partition_eco,wire_length_um,451786
-ldpc_decoder,bench_throughput_mbps,3846
+ldpc_decoder,bench_throughput_mbps,3615
 ldpc_decoder,cell_area_um2,1150.16
 ldpc_decoder,core_area_um2,124055
 ldpc_decoder,die_area_um2,124140
@@ -39,7 +39,7 @@ ldpc_decoder,setup_slack_ns,0.042186
 ldpc_decoder,synth_cells,5633
 ldpc_decoder,timed_endpoints,10758
 ldpc_decoder,wire_length_um,128402
-ldpc_decoder_eco,bench_throughput_mbps,3846
+ldpc_decoder_eco,bench_throughput_mbps,3615
 ldpc_decoder_eco,cell_area_um2,1150.16
 ldpc_decoder_eco,core_area_um2,124055
 ldpc_decoder_eco,die_area_um2,124140
@@ -53,7 +53,7 @@ ldpc_decoder_eco,setup_slack_ns,0.042186
 ldpc_decoder_eco,synth_cells,5633
 ldpc_decoder_eco,timed_endpoints,10782
 ldpc_decoder_eco,wire_length_um,128402
-symbol_partition,bench_throughput_mbps,3846
+symbol_partition,bench_throughput_mbps,3615
 symbol_partition,cell_area_um2,3499.64
 symbol_partition,core_area_um2,15135.9
 symbol_partition,die_area_um2,15725.6

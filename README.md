@@ -188,8 +188,9 @@ edge, is at most 11.988 um.
 Each figure names the commit of the scripts and the run that made it. The runs
 are recorded in `runs/`, and the sign-off figures are in `runs/signoff.csv`.
 Those come from release 1.0's run, whose workload case also held codewords
-that stop after five layers, so its throughput (3,846 Mb/s) and power
-figures rest on that lighter load.
+that stop after five layers, so its power figures rest on that lighter load.
+Its throughput figure (3,846 Mb/s) was renewed to 3,615 Mb/s at every level
+by `signoff run --only bench --record` on bcd0055.
 The second release run (`runs/release.rst`) rebuilt every level from a
 clean checkout of 73aa02d; its frozen-design figures equal the fifth
 build's. The ECO rows name the build that each comes from.
