@@ -167,6 +167,11 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-26  9c23496  check_partition   R16 trial                                 0    spare XOR2 level: +42.3 ps at SS
 12-26  bcd0055  ldpc_decoder      bench                                          six-layer workload: 3,615 Mb/s
 12-26  bcd0055  all levels        mutants                                        PASS at each; coverage 100%
+12-26  887ea65  check_partition   sign-off    +30.2  0     +11.2  0         0    1.1 dev rebuild: PASS, 36.32 mW
+12-26  887ea65  symbol_partition  sign-off    +9.5   0     +8.9   0         0    1.1 dev rebuild: PASS, 41.56 mW
+12-26  887ea65  ldpc_decoder      sign-off    +35.7  0     +10.0  0         0    1.1 dev: FAIL on record (spares' area)
+12-26  887ea65  all, flat         sign-off    +29.4  0     +8.9                  1.1 dev: flat timing passed, no budget broken
+12-26  887ea65  all levels        scan shift                                     1.1 dev: 234 spare flops on chains
 =====  =======  ================  ==========  =====  ====  =====  ========  ===  ==================================
 
 Records: ``synthesis.rst`` (cell counts and the list depth), ``placement.rst``

@@ -336,3 +336,59 @@ symbol partition's routing layers from its GDS (``flow/layout_picture.py``,
 the recipe of ``make symbol_partition-picture``), and
 ``ldpc_decoder_place_1.1.png``, the placed top from its placement stage
 (9c23496). The top's later stages were running when the session ended.
+
+
+The rebuild of 2026-12-26, afternoon
+------------------------------------
+
+The machine was replaced again and ``build/`` was empty. ``make -k -j2
+check_partition-finish symbol_partition-finish NUM_THREADS=4`` at 6232584
+(the flow of 9c23496) started at 13:15 UTC, then ``make ldpc_decoder-finish``
+at 14:41. Times from ``build/times.txt``, in minutes:
+
+================  =====  =========  =====  =====  ============  =====  =====  ======
+Level             Synth  Floorplan  Place  Clock  Global route  Route  ECO    Finish
+================  =====  =========  =====  =====  ============  =====  =====  ======
+check_partition   1.2    0.3        11.8   4.0    3.5           30.9   21.8   2.6
+symbol_partition  0.2    0.4        1.3    1.4    2.9           39.7   34.9   1.5
+ldpc_decoder      0.2    0.3        1.3    1.1    1.7           12.8   11.4   0.6
+================  =====  =========  =====  =====  ============  =====  =====  ======
+
+The partitions ran side by side with the bench's sign-off runs and nothing
+else; their routes and ECO stages took 48 to 62% of the morning's times,
+when the late ECO's full route ran beside them.
+
+Both partitions' ``place.odb`` again have the digests above
+(``1fa2e9b2dc9e32023a77``, ``da9f201de91fdd3067e6``): six runs on three
+machines. The ECO stages repeated the morning's results: the check-node
+partition one round of 546 cells, +37.0/+11.2 ps on its extracted wires; the
+symbol partition one round of 8 cells and a full route with no marker.
+
+Sign-off on the six-layer workload (``throughput.rst``):
+
+- ``make check_partition-signoff``: **SIGNOFF PASS**, setup +30.2 ps at SS,
+  hold +11.2 ps at FF, 76,502 cells, IR 0.693%, skew 38.3 ps, 36.32 mW.
+- ``make symbol_partition-signoff``: **SIGNOFF PASS**, setup +9.5 ps, hold
+  +8.9 ps, 30,824 cells, IR 0.529%, skew 35.6 ps, 41.56 mW.
+- ``signoff run signoff/ldpc_decoder.toml -j 12`` (15:26 to 16:12): 29
+  checks pass, DRC on 256 windows and LVS among them; setup +35.7 ps at SS,
+  hold +10.0 ps at FF (func and shift), 8,630 cells, IR 1.573%, skew 38.5 ps,
+  198.61 mW. The verdict is **SIGNOFF FAIL** on ``record`` alone: the cell
+  area of 1,203.2 um2 lies outside 2% of 1.0's recorded 1,150.2 um2, as the
+  top's 24 spare clusters add it. ``runs/signoff.csv`` keeps 1.0's figures
+  until 1.1 is recorded.
+- ``make flat_timing`` on those three runs' outputs: **PASSED** in func and
+  shift at SS and FF, no broken budget; setup +29.4 ps at SS, hold +8.9 ps at
+  FF; least budget margins +43.7 ps at SS and +23.2 ps at FF (1.0: +41.6 and
+  +32.5 ps).
+- ``make scan_netlists scan_shift`` on the finished netlists: every chain
+  shifts at every level (R17). Spare flops on the chains: 46 of 46 in the
+  check-node partition (8,824 flops), 26 of 26 in the symbol partition
+  (3,021), and 234 of 234 at the top flat (39,744 flops: 24 of the top's
+  own and each partition's set).
+
+``ldpc_decoder_route_1.1.png`` is the finished top of this build (``make
+ldpc_decoder-picture``). Not run on this build: the late ECO's chain, the ECO
+top, ``make targets``, the stage-slack reports, the digests and ``make
+handoff``.
+

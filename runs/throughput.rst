@@ -68,6 +68,26 @@ design_file=build/eco/ldpc_decoder.json``) renewed that one figure in
 ``runs/signoff.csv`` to 3,615 and left every other figure of release 1.0's
 run as it was.
 
-Not run here: gatesim, which needs every level's final netlist, and power,
-which needs the finished databases. The build folder was empty at the start
-of the session, and no level was finished with this bench.
+Sign-off of finished levels on the new bench
+--------------------------------------------
+
+The build folder was empty at the start of the session, so the 1.1
+development build was made again from synthesis with the flow of 9c23496,
+unchanged since (``spares.rst``: the same placement digests, ECO repairs and
+partition slacks as the build of the morning). Every level was then signed
+off at 887ea65, with this bench, so gatesim ran the six-layer workload on each
+final netlist and power took its activity:
+
+- ``make check_partition-signoff`` (7 workers): **SIGNOFF PASS**, 29 checks.
+  ``power_mw`` 36.32 mW, against 36.07 mW on the same database with the
+  earlier workload.
+- ``make symbol_partition-signoff`` (7 workers): **SIGNOFF PASS**, 29
+  checks. ``power_mw`` 41.56 mW, against 41.27 mW.
+- ``signoff run signoff/ldpc_decoder.toml -j 12``: gatesim (20 of 20), bench,
+  coverage, mutants (28 of 30, 18 of 20), power, DRC on 256 windows and LVS
+  among 29 checks passed; **SIGNOFF FAIL** on ``record`` alone: cell area
+  1,203.2 um2 against 1.0's recorded 1,150.2, the top's spare cells. The
+  top's ``power_mw`` is 198.61 mW with the partitions' own runs (196.99 mW
+  in release 1.0).
+
+The partitions' power rose by 0.7% with the six-layer codewords.

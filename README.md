@@ -40,10 +40,15 @@ On the 1.1 development build of 2026-12-26 (`runs/spares.rst`) the
 check-node partition with its spares ends **SIGNOFF PASS** after one ECO
 round (setup +30.2 ps, hold +11.2 ps at FF, 76,502 cells, IR 0.692%; setup is
 9.9 ps below 1.0's), and the symbol partition ends **SIGNOFF PASS** at
-9c23496 (setup +9.5 ps, hold +8.9 ps, 30,824 cells, IR 0.526%). Open: the top, the late ECO's chain to its
-sign-off (its full route ended with no marker in 146 minutes), both designs'
-flat timing and scan shift, the release run of 1.1 and its `--release` runs,
-the 1.1 digests and `make handoff`; the 6-hour schedule is not shown (the
+9c23496 (setup +9.5 ps, hold +8.9 ps, 30,824 cells, IR 0.526%). A rebuild
+of the same day (887ea65) repeated both partitions' figures; its top passes
+every sign-off check but `record` (setup +35.7 ps, hold +10.0 ps, DRC on 256
+windows, LVS, IR 1.573%), which fails on the cell area that the spares add
+against 1.0's recorded figure, and flat timing and scan shift of every
+level pass with every spare flop on a chain. Open: recording 1.1's figures,
+the late ECO's chain to its sign-off (its full route ended with no marker in
+146 minutes), the ECO design's flat timing and scan shift, the release run
+of 1.1 and its `--release` runs, the 1.1 digests and `make handoff`; the 6-hour schedule is not shown (the
 late ECO's full route alone took 146 minutes, and two routers beside a
 sign-off run used all but 3 GB of the 47 GB); the spare-level trial at SS
 (R16, `make spare_trial`) put one spare XOR2 on a real path 19.9 um away on
@@ -237,6 +242,9 @@ SRAM timing and power rest on typical-only views and are estimates.
 | Release 1.1 (development): spare cells | clusters on a 20 um grid, about 36, 25 to 30 and 25; each level holds its full set | 46 (check), 26 (symbol, 18 um grid), 24 (top); `flow/spares_check.tcl` passes on the finished partitions and the placed top (farthest cell 21.6, 35.1 and 26.1 um from a cluster) | 9c23496, development build of 2026-12-26, `runs/spares.rst` |
 | Release 1.1 (development): repeatable placement | three runs of each level's placement stage give the same database | 3 of 3 at every level; both partitions' databases also the same on two machines | 9c23496 (top), 0109c56 (partitions), `flow/place_repeat.sh`, `runs/spares.rst` |
 | Release 1.1 (development): symbol partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +9.5 ps (SS), hold +8.9 ps (FF), 30,824 cells, IR 0.526% | 9c23496, `make symbol_partition-signoff`, `runs/spares.rst` |
+| Release 1.1 (development): the top's sign-off | SIGNOFF PASS | 29 checks pass: setup +35.7 ps (SS), hold +10.0 ps (FF, func and shift), DRC on 256 windows, LVS, IR 1.573%, 8,630 cells; FAIL on `record` alone (cell area 1,203.2 um2 against 1.0's recorded 1,150.2, the spares) | 887ea65 (flow of 9c23496), `signoff run signoff/ldpc_decoder.toml`, `runs/spares.rst` |
+| Release 1.1 (development): flat timing | held at every partition pin | passed in func and shift at SS and FF, no broken budget; setup +29.4 ps, hold +8.9 ps, least budget +43.7 ps (SS) and +23.2 ps (FF) | 887ea65, `make flat_timing`, `runs/spares.rst` |
+| Release 1.1 (development): spare flops on the scan chains (R17) | every spare flop on a chain | 46 of 46 (check), 26 of 26 (symbol), 234 of 234 at the top flat (39,744 flops); shift passes at every level | 887ea65, `make scan_netlists scan_shift`, `runs/spares.rst` |
 | Release 1.1 (development): check-node partition hold at FF | at least +5 ps, unless that costs setup at SS below the frozen design's figure | SIGNOFF PASS: hold +11.2 ps (FF), setup +30.2 ps (SS), 76,502 cells, IR 0.692%; setup is 9.9 ps below 1.0's +40.1 ps, so the condition is not met as written (at a 10 ps margin on 2026-12-25: +7.5 and +31.2 ps) | 0109c56, `make check_partition-signoff` on the development build of 2026-12-26, `runs/spares.rst` |
 
 ## Documents
