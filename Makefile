@@ -413,6 +413,7 @@ targets:
 	done; \
 	python3 flow/ir_sum.py || failed=1; \
 	for entry in $(SPARE_DATABASES); do \
+		if [ ! -f $${entry#*:} ]; then echo "FAIL spares $${entry%%:*}: $${entry#*:} is missing"; failed=1; continue; fi; \
 		LEVEL=$${entry%%:*} DATABASE=$${entry#*:} openroad -no_init -no_splash -exit -threads $(NUM_THREADS) \
 			flow/spares_check.tcl | grep -E '^(PASS|FAIL) spares' || failed=1; \
 	done; \

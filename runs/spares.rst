@@ -387,8 +387,19 @@ Sign-off on the six-layer workload (``throughput.rst``):
   (3,021), and 234 of 234 at the top flat (39,744 flops: 24 of the top's
   own and each partition's set).
 
+- ``make targets``: every target of the frozen design's levels passes
+  (channels widest 11.988 um; IR summed 2.120% on VDD and 2.266% on VSS;
+  SLVT 0.4%, 0.6% and 0.9%), and ``spares_check`` passes on the three
+  finished levels. The farthest standard cell from a cluster is 21.6 um
+  (check), 35.1 um (symbol) and 101.0 um at the finished top, where
+  ``wire2347``, a BUFx16f long-wire buffer that timing repair added, lies at
+  (101.1, 208.4) um in the channel between the symbol partition and
+  ``u_check1``; the top's clusters stand south of y = 108 um (26.1 um on the
+  placed top). The target fails, as it must, on the two ECO databases, which this
+  build does not have; it now prints a FAIL line naming each missing
+  database, where before the missing file failed it without a word.
+
 ``ldpc_decoder_route_1.1.png`` is the finished top of this build (``make
 ldpc_decoder-picture``). Not run on this build: the late ECO's chain, the ECO
-top, ``make targets``, the stage-slack reports, the digests and ``make
-handoff``.
+top, the stage-slack reports, the digests and ``make handoff``.
 
