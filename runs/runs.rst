@@ -165,6 +165,7 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-26  0109c56  check_partition   sign-off    +30.2  0     +11.2  0         0    1.1 dev: SIGNOFF PASS, 76,502 cells
 12-26  9c23496  ldpc_decoder      place                                          3 of 3 runs equal (place_repeat)
 12-26  9c23496  check_partition   R16 trial                                 0    spare XOR2 level: +42.3 ps at SS
+12-26  be39426  clock_reset_ctl   probe                                          divider rules of the interface seen
 12-26  bcd0055  ldpc_decoder      bench                                          six-layer workload: 3,615 Mb/s
 12-26  bcd0055  all levels        mutants                                        PASS at each; coverage 100%
 12-26  887ea65  check_partition   sign-off    +30.2  0     +11.2  0         0    1.1 dev rebuild: PASS, 36.32 mW
@@ -193,8 +194,9 @@ check partition), ``fifth_build.rst`` (views on the extracted wires, the top
 balanced on measured latency, the partitions' output budgets held at the top,
 flat timing passed), ``release.rst`` (``make signoff`` from a clean
 checkout), ``spares.rst`` (the spare cells of release 1.1 and its
-development build) and ``throughput.rst`` (the throughput figure on
-six-layer codewords). Pictures of
+development build), ``throughput.rst`` (the throughput figure on
+six-layer codewords) and ``interface_rules.rst`` (the divider's rules around
+the resets). Pictures of
 the placed levels: ``check_partition_place.png``, ``symbol_partition_place.png``
 and ``ldpc_decoder_place.png``; of the finished levels of the fourth build,
 from their GDS: ``check_partition_route.png``, ``symbol_partition_route.png``
