@@ -37,7 +37,7 @@ BLOCK_STAGE ?= finish
 
 TOOL_VERSIONS := $(shell yosys -V; sta -version; openroad -version 2>/dev/null)
 
-.PHONY: all views synth lint cases bench four_state reset_depth reset_depth_test early targets spares_test place_repeat channels_test flat_timing scan_shift scan_netlists signoff ci ci_flow clean FORCE \
+.PHONY: all views synth lint cases bench four_state reset_depth reset_depth_test early targets spares_test resize_fit_test place_repeat channels_test flat_timing scan_shift scan_netlists signoff ci ci_flow clean FORCE \
 	$(foreach level,$(LEVELS),$(level)-synth $(level)-early $(level)-targets $(level)-signoff $(level)-picture \
 	$(foreach stage,$(STAGES),$(level)-$(stage) $(level)-$(stage)-timing))
 all: $(foreach level,$(LEVELS),$(level)-finish)
@@ -236,7 +236,7 @@ ECO_IN_ROOT = cd $(ECO_OUT)/root && env LEVEL=check_partition
 $(ECO_OUT)/finish.odb: $(ECO_FROZEN_DIR)/finish.odb $(ECO_FROZEN_DIR)/synth.v $(ECO_OUT)/synth.v \
 		flow/eco_patch.py flow/eco_except.py $(wildcard flow/check_partition/late_eco*.tcl) flow/partition/extract.tcl \
 		flow/partition/eco_check.tcl flow/partition/finish.tcl flow/partition/view.tcl flow/check_partition/finish.tcl \
-		flow/lib.tcl flow/spares.tcl flow/route_lib.tcl flow/fence.tcl constraints/check_partition.func.sdc constraints/check_partition.view.sdc $(VIEWS)
+		flow/lib.tcl flow/spares.tcl flow/route_lib.tcl flow/fence.tcl flow/resize_fit.tcl constraints/check_partition.func.sdc constraints/check_partition.view.sdc $(VIEWS)
 	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
 	rm -f $(ECO_OUT)/repaired.odb $@
 	python3 flow/eco_patch.py --frozen $(ECO_FROZEN_DIR)/synth.v --changed $(ECO_OUT)/synth.v \
@@ -435,6 +435,14 @@ spares_test:
 		echo "spares_test: the check passed a database without spare_00_xor2_1"; exit 1; fi
 	grep '^FAIL spares check_partition: spare_00_xor2_1 is missing' build/spares_test/check.log
 	@echo "spares_test: the check failed the database without spare_00_xor2_1, as it must"
+
+# The late ECO's step that gives a frozen cell its old master back where a wider one does not fit,
+# seen to act on a buffer widened against its neighbour and to leave one with room.
+resize_fit_test:
+	@mkdir -p build/resize_fit_test
+	DATABASE=build/check_partition/eco.odb openroad -no_init -no_splash -exit -threads $(NUM_THREADS) \
+		-log build/resize_fit_test/test.log flow/resize_fit_test.tcl > /dev/null
+	grep '^PASS resize_fit_test' build/resize_fit_test/test.log
 
 # The channel target seen to fail: the top with the symbol partition moved 2.016 um east.
 channels_test:

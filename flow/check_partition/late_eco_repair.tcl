@@ -1,6 +1,7 @@
 source flow/lib.tcl
 source flow/route_lib.tcl
 source flow/fence.tcl
+source flow/resize_fit.tcl
 source flow/check_partition/setup.tcl
 
 # TIMING ON EXTRACTED WIRES
@@ -71,11 +72,46 @@ foreach register [dict get $patch registers] {
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -start_incremental
-bar_delay_cells
-spare_free repair_design -slew_margin 10 -cap_margin 10
-spare_free repair_timing -setup -setup_margin 15 -repair_tns 100
-allow_hold_cells
-spare_free repair_timing -hold -hold_margin 10 -setup_margin 15
+
+# A frozen cell that repair makes wider, where the sites for it are taken, gets its old master back
+# (flow/resize_fit.tcl), and repair runs again with that cell dont_touch, so that it finds another
+# move; hold repair, which only adds cells, runs with every frozen cell free, since a dont_touch load
+# stops it (RSZ-3006). A third pass gives back what it still finds without repairing again. On the
+# placed ECO with global-route parasitics, setup repair had made the frozen hold cell hold10006 a BUFx2,
+# one site wider than the space beside it. Setup repair removes no buffer: in that trial's second pass
+# it removed the frozen hold cell hold4942, and [frozen] placement counts a removed frozen cell.
+set kept_narrow {}
+set given_back 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  foreach name $kept_narrow {
+    [[block] findInst $name] setDoNotTouch 1
+  }
+  bar_delay_cells
+  spare_free repair_design -slew_margin 10 -cap_margin 10
+  spare_free repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal
+  foreach name $kept_narrow {
+    [[block] findInst $name] setDoNotTouch 0
+  }
+  allow_hold_cells
+  spare_free repair_timing -hold -hold_margin 10 -setup_margin 15
+  set reverted [revert_unfit_resizes $cells $own]
+  set stream [open $file a]
+  foreach item $reverted {
+    lassign $item name wider old_master reason
+    puts $stream "repair pass $pass: $name keeps $old_master, since $wider stands $reason"
+    lappend kept_narrow $name
+  }
+  close $stream
+  incr given_back [llength $reverted]
+  if {[llength $reverted] == 0} {
+    break
+  }
+}
+if {$pass > 3} {
+  set stream [open $file a]
+  puts $stream "repair: the third pass gave back a wider master, and repair did not run after it"
+  close $stream
+}
 
 set fenced [fence_new_cells $cells]
 set locked {}
@@ -123,6 +159,6 @@ foreach net [dict values $changed] {
 }
 global_route -end_incremental -congestion_report_file $eco_dir/reports/congestion_repair.rpt
 set stream [open $file a]
-puts $stream "repair: [expr {[llength [[block] getInsts]] - [dict size $cells]}] cells added ($fenced in a fence), $resized resized in place, $moved_own of the patch's cells moved in legalization, [dict size $changed] nets routed again"
+puts $stream "repair: [expr {[llength [[block] getInsts]] - [dict size $cells]}] cells added ($fenced in a fence), $resized resized in place ($given_back given back their old master), $moved_own of the patch's cells moved in legalization, [dict size $changed] nets routed again"
 close $stream
 write_db $eco_dir/repaired.odb
