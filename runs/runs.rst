@@ -173,6 +173,14 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-26  887ea65  ldpc_decoder      sign-off    +35.7  0     +10.0  0         0    1.1 dev: FAIL on record (spares' area)
 12-26  887ea65  all, flat         sign-off    +29.4  0     +8.9                  1.1 dev: flat timing passed, no budget broken
 12-26  887ea65  all levels        scan shift                                     1.1 dev: 234 spare flops on chains
+12-28  59df5cf  check_partition   late ECO                                       stopped: DPL-0033, 2 frozen flops wider
+12-28  59df5cf  check_partition   sign-off    +30.2  0     +11.2  0         0    1.1 dev: PASS, --record
+12-28  59df5cf  symbol_partition  sign-off    +9.5   0     +8.9   0         0    1.1 dev: PASS, --record
+12-28  59df5cf  ldpc_decoder      sign-off    +35.7  0     +10.0  0         0    1.1 dev: PASS, --record
+12-28  59df5cf  all, flat         sign-off    +29.4  0     +8.9                  1.1 dev: flat timing passed
+12-28  59df5cf  all levels        scan shift                                     1.1 dev: 234 spare flops on chains
+12-28  14e3003  check_partition   late ECO    +22.3  0     +10.2            0    2 frozen cells given back; 79,200 cells
+12-28  14e3003  check_partition   sign-off    +22.3  0     +10.2  0         0    late ECO: PASS, --record; [frozen] 0 changes
 =====  =======  ================  ==========  =====  ====  =====  ========  ===  ==================================
 
 Records: ``synthesis.rst`` (cell counts and the list depth), ``placement.rst``
@@ -195,8 +203,9 @@ balanced on measured latency, the partitions' output budgets held at the top,
 flat timing passed), ``release.rst`` (``make signoff`` from a clean
 checkout), ``spares.rst`` (the spare cells of release 1.1 and its
 development build), ``throughput.rst`` (the throughput figure on
-six-layer codewords) and ``interface_rules.rst`` (the divider's rules around
-the resets). Pictures of
+six-layer codewords), ``interface_rules.rst`` (the divider's rules around
+the resets) and ``eco_resize.rst`` (the late ECO's repair with frozen cells
+resized in place). Pictures of
 the placed levels: ``check_partition_place.png``, ``symbol_partition_place.png``
 and ``ldpc_decoder_place.png``; of the finished levels of the fourth build,
 from their GDS: ``check_partition_route.png``, ``symbol_partition_route.png``

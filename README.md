@@ -36,23 +36,31 @@ partition ECO stage repairs hold with a 15 ps margin (10 ps in the symbol
 partition) and takes a second round where the first leaves less than its
 margins; the symbol partition's ECO routes every net again from its global
 route, since its incremental route stopped at DRT-1231 and left 175 markers.
-On the 1.1 development build of 2026-12-26 (`runs/spares.rst`) the
-check-node partition with its spares ends **SIGNOFF PASS** after one ECO
-round (setup +30.2 ps, hold +11.2 ps at FF, 76,502 cells, IR 0.692%; setup is
-9.9 ps below 1.0's), and the symbol partition ends **SIGNOFF PASS** at
-9c23496 (setup +9.5 ps, hold +8.9 ps, 30,824 cells, IR 0.526%). A rebuild
-of the same day (887ea65) repeated both partitions' figures; its top passes
-every sign-off check but `record` (setup +35.7 ps, hold +10.0 ps, DRC on 256
-windows, LVS, IR 1.573%), which fails on the cell area that the spares add
-against 1.0's recorded figure, and flat timing and scan shift of every
-level pass with every spare flop on a chain. Open: recording 1.1's figures,
-the late ECO's chain to its sign-off (its full route ended with no marker in
-146 minutes), the ECO design's flat timing and scan shift, the release run
-of 1.1 and its `--release` runs, the 1.1 digests and `make handoff`; the 6-hour schedule is not shown (the
-late ECO's full route alone took 146 minutes, and two routers beside a
-sign-off run used all but 3 GB of the 47 GB); the spare-level trial at SS
+On the 1.1 development build of 2026-12-28 (59df5cf from an empty
+`build/`, `runs/eco_resize.rst`) the check-node partition ends **SIGNOFF
+PASS** (setup +30.2 ps, hold +11.2 ps at FF; setup is 9.9 ps below 1.0's),
+the symbol partition **SIGNOFF PASS** (+9.5/+8.9 ps) and the top **SIGNOFF
+PASS** (+35.7/+10.0 ps, DRC on 256 windows, LVS, IR 1.573%), each run with
+`--record`, so that `runs/signoff.csv` holds this build's figures for the
+frozen design's three levels. Flat timing **PASSED** in func and shift at SS
+and FF with no broken budget (+29.4/+8.9 ps, least budget +43.7 ps at SS and
++23.2 ps at FF), scan shift passes at every level with every spare flop on a
+chain, and the pair-minimum stage keeps 396.4 ps at its worst against the
+350 ps reserve. The late ECO's repair gives a frozen cell its old master back
+where the wider master that repair chose does not fit beside its neighbours
+(a frozen cell keeps its place, so the two would overlap), repairs again
+around it, and removes no buffer; by the Makefile's chain the ECO partition
+then ends at +22.3 ps of setup and +10.2 ps of hold on its extracted wires
+(79,200 cells), and its sign-off run with `--record` ends **SIGNOFF PASS**
+(IR 0.695%, `[frozen]` pins, pin order, outline and placement with 0
+changes, 29 of 30 and 18 of 20 mutants). The ECO design's top and its
+checks on this build are in `runs/eco_resize.rst`.
+Open: the release run of 1.1 and its `--release` runs, the 1.1 digests and
+`make handoff`; the 6-hour schedule is not shown (the late ECO's chain took
+2 h 48 min of this build, from the patch at 03:54 to its finish at 06:42);
+the spare-level trial at SS
 (R16, `make spare_trial`) put one spare XOR2 on a real path 19.9 um away on
-this build's check-node partition: +42.3 ps of arrival at SS (slack -56.4 ps
+the 2026-12-26 build's check-node partition: +42.3 ps of arrival at SS (slack -56.4 ps
 with the flop's setup time), within the plan's 60 ps.
 Release 1.0 remains the signed-off release.
 
@@ -192,10 +200,13 @@ edge, is at most 11.988 um.
 
 Each figure names the commit of the scripts and the run that made it. The runs
 are recorded in `runs/`, and the sign-off figures are in `runs/signoff.csv`.
-Those come from release 1.0's run, whose workload case also held codewords
-that stop after five layers, so its power figures rest on that lighter load.
-Its throughput figure (3,846 Mb/s) was renewed to 3,615 Mb/s at every level
-by `signoff run --only bench --record` on bcd0055.
+The rows of the three frozen levels come from the 1.1 development build of
+2026-12-28 (59df5cf, each level's `signoff run` with `--record`).
+The ECO partition's row comes from the same build (14e3003, with `--record`).
+The ECO top's row is still release 1.0's, whose workload case also held
+codewords that stop after five layers, so its power figures rest on that
+lighter load; its throughput figure was renewed to 3,615 Mb/s by `signoff
+run --only bench --record` on bcd0055.
 The second release run (`runs/release.rst`) rebuilt every level from a
 clean checkout of 73aa02d; its frozen-design figures equal the fifth
 build's. The ECO rows name the build that each comes from.
@@ -241,11 +252,13 @@ SRAM timing and power rest on typical-only views and are estimates.
 | Late ECO, first release run: the top with the ECO partition | SIGNOFF PASS, the frozen top unchanged | SIGNOFF PASS: setup +51.2 ps, hold +11.1 ps, DRC clean on 256 windows, LVS, IR 1.558%, `[frozen]` netlist, placement, pins, pin order and outline of the rebuilt top with 0 changes | 0e7088b, `make ldpc_decoder_eco-signoff` with `--record`, `runs/release.rst` |
 | Release 1.1 (development): spare cells | clusters on a 20 um grid, about 36, 25 to 30 and 25; each level holds its full set | 46 (check), 26 (symbol, 18 um grid), 24 (top); `flow/spares_check.tcl` passes on the finished partitions and the placed top (farthest cell 21.6, 35.1 and 26.1 um from a cluster) | 9c23496, development build of 2026-12-26, `runs/spares.rst` |
 | Release 1.1 (development): repeatable placement | three runs of each level's placement stage give the same database | 3 of 3 at every level; both partitions' databases also the same on two machines | 9c23496 (top), 0109c56 (partitions), `flow/place_repeat.sh`, `runs/spares.rst` |
-| Release 1.1 (development): symbol partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +9.5 ps (SS), hold +8.9 ps (FF), 30,824 cells, IR 0.526% | 9c23496, `make symbol_partition-signoff`, `runs/spares.rst` |
-| Release 1.1 (development): the top's sign-off | SIGNOFF PASS | 29 checks pass: setup +35.7 ps (SS), hold +10.0 ps (FF, func and shift), DRC on 256 windows, LVS, IR 1.573%, 8,630 cells; FAIL on `record` alone (cell area 1,203.2 um2 against 1.0's recorded 1,150.2, the spares) | 887ea65 (flow of 9c23496), `signoff run signoff/ldpc_decoder.toml`, `runs/spares.rst` |
-| Release 1.1 (development): flat timing | held at every partition pin | passed in func and shift at SS and FF, no broken budget; setup +29.4 ps, hold +8.9 ps, least budget +43.7 ps (SS) and +23.2 ps (FF) | 887ea65, `make flat_timing`, `runs/spares.rst` |
-| Release 1.1 (development): spare flops on the scan chains (R17) | every spare flop on a chain | 46 of 46 (check), 26 of 26 (symbol), 234 of 234 at the top flat (39,744 flops); shift passes at every level | 887ea65, `make scan_netlists scan_shift`, `runs/spares.rst` |
-| Release 1.1 (development): check-node partition hold at FF | at least +5 ps, unless that costs setup at SS below the frozen design's figure | SIGNOFF PASS: hold +11.2 ps (FF), setup +30.2 ps (SS), 76,502 cells, IR 0.692%; setup is 9.9 ps below 1.0's +40.1 ps, so the condition is not met as written (at a 10 ps margin on 2026-12-25: +7.5 and +31.2 ps) | 0109c56, `make check_partition-signoff` on the development build of 2026-12-26, `runs/spares.rst` |
+| Release 1.1 (development): symbol partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +9.5 ps (SS), hold +8.9 ps (FF), IR 0.529%, cell area 3,545.2 um2 | build of 59df5cf of 2026-12-28, `make symbol_partition-signoff SIGNOFF_FLAGS=--record`, `runs/eco_resize.rst` |
+| Release 1.1 (development): the top's sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +35.7 ps (SS), hold +10.0 ps (FF, func and shift), DRC on 256 windows, LVS, IR 1.573%, cell area 1,203.2 um2 with the spares; run with `--record`, which writes the figures and compares none | build of 59df5cf of 2026-12-28, `make ldpc_decoder-signoff SIGNOFF_FLAGS=--record`, `runs/eco_resize.rst` |
+| Release 1.1 (development): flat timing | held at every partition pin | passed in func and shift at SS and FF, no broken budget; setup +29.4 ps, hold +8.9 ps, least budget +43.7 ps (SS) and +23.2 ps (FF) | build of 59df5cf of 2026-12-28, `make flat_timing`, `runs/eco_resize.rst` |
+| Release 1.1 (development): spare flops on the scan chains (R17) | every spare flop on a chain | 46 of 46 (check), 26 of 26 (symbol), 234 of 234 at the top flat (39,744 flops); shift passes at every level | build of 59df5cf of 2026-12-28, `make scan_shift`, `runs/eco_resize.rst` |
+| Release 1.1 (development): check-node partition hold at FF | at least +5 ps, unless that costs setup at SS below the frozen design's figure | SIGNOFF PASS: hold +11.2 ps (FF), setup +30.2 ps (SS), IR 0.693%, cell area 9,868.2 um2; setup is 9.9 ps below 1.0's +40.1 ps, so the condition is not met as written (at a 10 ps margin on 2026-12-25: +7.5 and +31.2 ps) | build of 59df5cf of 2026-12-28, `make check_partition-signoff SIGNOFF_FLAGS=--record`, `runs/eco_resize.rst` |
+| Release 1.1 (development): pair-minimum stage slack at SS | at least 350 ps | 396.4 ps (unit 0 input tree; 400.6, 432.6 and 469.6 ps in the others) on the finished partition's extracted wires | build of 59df5cf of 2026-12-28, `make pair_stage_slack`, `runs/eco_resize.rst` |
+| Release 1.1 (development): late ECO, check-node partition sign-off | SIGNOFF PASS, frozen pins, outline and placement | SIGNOFF PASS: setup +22.3 ps (SS), hold +10.2 ps (FF), IR 0.695%, 79,200 cells, `[frozen]` 0 changes (3,469 removed cells excepted), 29 of 30 and 18 of 20 mutants; two frozen flops that repair had made wider kept their master (`flow/resize_fit.tcl`) | 14e3003 on the build of 59df5cf of 2026-12-28, the Makefile's chain and `make check_partition_eco-signoff SIGNOFF_FLAGS=--record`, `runs/eco_resize.rst` |
 
 ## Documents
 
@@ -294,6 +307,7 @@ Other targets:
 | `make scan_shift` | scan shift simulation of every chain in each level's final netlist, in Icarus |
 | `make channels_test` | the channel target seen to fail: the top with the symbol partition moved 2.016 um |
 | `make check_partition_eco`, `make check_partition_eco-signoff` | the late ECO on the frozen check-node partition, and its sign-off |
+| `make resize_fit_test` | the late ECO repair's step that keeps a frozen cell's master where a wider one does not fit, seen to act on a buffer widened against its neighbour and to leave one with room (reads the check partition's ECO-stage database) |
 | `make ldpc_decoder_eco-signoff`, `make flat_timing_eco`, `make check_partition_eco-scan_shift` | the decoder with the ECO partition in all four places: the top's sign-off on the ECO views, flat timing, scan shift of the ECO netlist |
 | `make handoff` | hand-off views of the frozen and the ECO design in `build/handoff/` (see `doc/integration.rst`) |
 
