@@ -111,3 +111,53 @@ lines and branches, mutants 29 of 30 and 18 of 20 (survivors 15, 92 and 95);
 ``[frozen]`` found 0 changes of pins, pin order, outline and placement (the
 3,469 removed cells excepted). Its rows of ``runs/signoff.csv`` now hold
 these figures.
+
+The ECO design's top
+--------------------
+
+The make then built the ECO design's top (``flow/ldpc_decoder/eco_top.tcl``,
+40 s) and signed it off: ``make ldpc_decoder_eco-signoff
+ECO_TOP_SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record`` (07:00 to 07:54):
+**SIGNOFF PASS**, 30 checks, setup +35.7 ps at SS, hold +10.0 ps at FF,
+DRC on 256 windows, LVS, IR 1.573%, 199.62 mW; ``[frozen]`` found 0 changes
+of the top's netlist, placement, pins, pin order and outline, and ``levels``
+read the PASS of this build's ECO partition and symbol partition runs. Its
+rows of ``runs/signoff.csv`` now hold these figures.
+
+The ECO design's checks and the targets
+---------------------------------------
+
+The same command went on to ``make -k flat_timing_eco
+check_partition_eco-scan_shift pair_stage_slack_eco`` (exit 0) and then
+``make -k targets`` (exit 0):
+
+- ``make flat_timing_eco``: **PASSED** in func and shift at SS and FF, no
+  broken budget, no unannotated net: setup +22.3 ps, hold +8.9 ps, least
+  budget margin +43.7 ps (SS) and +23.2 ps (FF), about 9 minutes a session.
+- ``make check_partition_eco-scan_shift``: 8 chains pass, 8,839 flops.
+- ``make pair_stage_slack_eco``: 141.5, 227.5, 162.3 and 52.8 ps (unit 1
+  output tree the thinnest), all positive.
+- ``make targets``: every target of every finished database of both designs
+  passes; the summed IR drop is 2.120% (VDD) and 2.266% (VSS) against 3%; the
+  spare check passes on all five databases, the finished tops' farthest cell
+  from a cluster being ``wire2347`` at 101.0 um.
+
+What was not run: ``make signoff`` as one command from a clean checkout (its
+parts ran on this one build, by the make commands above, with the frozen
+design's sign-off runs in a make of their own), ``.ci/run`` on these commits,
+``--release`` runs, ``make digests`` and ``make handoff``.
+
+Weaknesses of the repair step
+-----------------------------
+
+- It is conservative where two widened frozen cells stand side by side: the
+  first is judged against the second's wider box, and may be given back
+  where the second alone would have been.
+- A wider master that the third pass still gives back gets no further repair
+  (the stage's report says so); on this build only the first pass gave any
+  back.
+- Setup repair removes no buffer of the patch's own either.
+- The buffer removal that ``-skip_buffer_removal`` prevents was seen in the
+  scratch run on estimated parasitics, not on the routed ECO.
+- The round's report line counts the cells given back apart from those
+  "resized in place", though it prints them in parentheses after that count.

@@ -181,6 +181,8 @@ Date   Commit   Level             Stage       WNS    TNS   Hold   Overflow  DRC 
 12-28  59df5cf  all levels        scan shift                                     1.1 dev: 234 spare flops on chains
 12-28  14e3003  check_partition   late ECO    +22.3  0     +10.2            0    2 frozen cells given back; 79,200 cells
 12-28  14e3003  check_partition   sign-off    +22.3  0     +10.2  0         0    late ECO: PASS, --record; [frozen] 0 changes
+12-28  14e3003  ldpc_decoder      sign-off    +35.7  0     +10.0  0         0    ECO top: PASS, --record; [frozen] 0 changes
+12-28  14e3003  all, flat         sign-off    +22.3  0     +8.9                  ECO design: flat timing passed
 =====  =======  ================  ==========  =====  ====  =====  ========  ===  ==================================
 
 Records: ``synthesis.rst`` (cell counts and the list depth), ``placement.rst``

@@ -40,19 +40,19 @@ ldpc_decoder,synth_cells,5633
 ldpc_decoder,timed_endpoints,10806
 ldpc_decoder,wire_length_um,129570
 ldpc_decoder_eco,bench_throughput_mbps,3615
-ldpc_decoder_eco,cell_area_um2,1150.16
+ldpc_decoder_eco,cell_area_um2,1203.19
 ldpc_decoder_eco,core_area_um2,124055
 ldpc_decoder_eco,die_area_um2,124140
 ldpc_decoder_eco,excepted_endpoints,24
 ldpc_decoder_eco,exceptions,6
-ldpc_decoder_eco,hold_slack_ns,0.012556
+ldpc_decoder_eco,hold_slack_ns,0.010028
 ldpc_decoder_eco,max_delays_ns,1
 ldpc_decoder_eco,period_ns,1
-ldpc_decoder_eco,power_mw,197.946
-ldpc_decoder_eco,setup_slack_ns,0.042186
+ldpc_decoder_eco,power_mw,199.616
+ldpc_decoder_eco,setup_slack_ns,0.035692
 ldpc_decoder_eco,synth_cells,5633
-ldpc_decoder_eco,timed_endpoints,10782
-ldpc_decoder_eco,wire_length_um,128402
+ldpc_decoder_eco,timed_endpoints,10830
+ldpc_decoder_eco,wire_length_um,129570
 symbol_partition,bench_throughput_mbps,3615
 symbol_partition,cell_area_um2,3545.23
 symbol_partition,core_area_um2,15135.9

@@ -53,8 +53,14 @@ around it, and removes no buffer; by the Makefile's chain the ECO partition
 then ends at +22.3 ps of setup and +10.2 ps of hold on its extracted wires
 (79,200 cells), and its sign-off run with `--record` ends **SIGNOFF PASS**
 (IR 0.695%, `[frozen]` pins, pin order, outline and placement with 0
-changes, 29 of 30 and 18 of 20 mutants). The ECO design's top and its
-checks on this build are in `runs/eco_resize.rst`.
+changes, 29 of 30 and 18 of 20 mutants). The ECO design's top on this
+build, also run with `--record`, ends **SIGNOFF PASS** (30 checks: setup
++35.7 ps, hold +10.0 ps, DRC on 256 windows, LVS, IR 1.573%, `[frozen]`
+netlist, placement, pins, pin order and outline of the top with 0 changes);
+flat timing of the ECO design **PASSED** (+22.3/+8.9 ps, no broken
+budget), its scan shift passes (8,839 flops), the offset stage keeps 52.8 ps
+at its worst, and `make targets` passes on every finished database of both
+designs (`runs/eco_resize.rst`).
 Open: the release run of 1.1 and its `--release` runs, the 1.1 digests and
 `make handoff`; the 6-hour schedule is not shown (the late ECO's chain took
 2 h 48 min of this build, from the patch at 03:54 to its finish at 06:42);
@@ -202,11 +208,8 @@ Each figure names the commit of the scripts and the run that made it. The runs
 are recorded in `runs/`, and the sign-off figures are in `runs/signoff.csv`.
 The rows of the three frozen levels come from the 1.1 development build of
 2026-12-28 (59df5cf, each level's `signoff run` with `--record`).
-The ECO partition's row comes from the same build (14e3003, with `--record`).
-The ECO top's row is still release 1.0's, whose workload case also held
-codewords that stop after five layers, so its power figures rest on that
-lighter load; its throughput figure was renewed to 3,615 Mb/s by `signoff
-run --only bench --record` on bcd0055.
+The ECO partition's and the ECO top's rows come from the same build (14e3003,
+with `--record`).
 The second release run (`runs/release.rst`) rebuilt every level from a
 clean checkout of 73aa02d; its frozen-design figures equal the fifth
 build's. The ECO rows name the build that each comes from.
@@ -259,6 +262,7 @@ SRAM timing and power rest on typical-only views and are estimates.
 | Release 1.1 (development): check-node partition hold at FF | at least +5 ps, unless that costs setup at SS below the frozen design's figure | SIGNOFF PASS: hold +11.2 ps (FF), setup +30.2 ps (SS), IR 0.693%, cell area 9,868.2 um2; setup is 9.9 ps below 1.0's +40.1 ps, so the condition is not met as written (at a 10 ps margin on 2026-12-25: +7.5 and +31.2 ps) | build of 59df5cf of 2026-12-28, `make check_partition-signoff SIGNOFF_FLAGS=--record`, `runs/eco_resize.rst` |
 | Release 1.1 (development): pair-minimum stage slack at SS | at least 350 ps | 396.4 ps (unit 0 input tree; 400.6, 432.6 and 469.6 ps in the others) on the finished partition's extracted wires | build of 59df5cf of 2026-12-28, `make pair_stage_slack`, `runs/eco_resize.rst` |
 | Release 1.1 (development): late ECO, check-node partition sign-off | SIGNOFF PASS, frozen pins, outline and placement | SIGNOFF PASS: setup +22.3 ps (SS), hold +10.2 ps (FF), IR 0.695%, 79,200 cells, `[frozen]` 0 changes (3,469 removed cells excepted), 29 of 30 and 18 of 20 mutants; two frozen flops that repair had made wider kept their master (`flow/resize_fit.tcl`) | 14e3003 on the build of 59df5cf of 2026-12-28, the Makefile's chain and `make check_partition_eco-signoff SIGNOFF_FLAGS=--record`, `runs/eco_resize.rst` |
+| Release 1.1 (development): late ECO, the top with the ECO partition | SIGNOFF PASS, the frozen top unchanged | SIGNOFF PASS, 30 checks: setup +35.7 ps (SS), hold +10.0 ps (FF), DRC on 256 windows, LVS, IR 1.573%, 199.62 mW, `[frozen]` netlist, placement, pins, pin order and outline of the top with 0 changes, levels on this build's ECO and symbol partition runs | 14e3003 on the build of 59df5cf of 2026-12-28, `make ldpc_decoder_eco-signoff ECO_TOP_SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record`, `runs/eco_resize.rst` |
 
 ## Documents
 
