@@ -144,8 +144,9 @@ check_partition_eco-scan_shift pair_stage_slack_eco`` (exit 0) and then
 
 What was not run: ``make signoff`` as one command from a clean checkout (its
 parts ran on this one build, by the make commands above, with the frozen
-design's sign-off runs in a make of their own), ``.ci/run`` on these commits,
-``--release`` runs, ``make digests`` and ``make handoff``.
+design's sign-off runs in a make of their own), ``--release`` runs, ``make
+digests`` and ``make handoff``. ``.ci/run`` in a clean clone of 92063fe with
+an empty ``HOME`` passed in 16 minutes.
 
 Weaknesses of the repair step
 -----------------------------
